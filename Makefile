@@ -242,7 +242,7 @@ handoff: $(TILE)/views.done $(TOP)/views.done
 # 'make -k signoff' rebuilds both levels from a clean checkout to GDS, ECOs included, and runs signoff and the
 # project's own scripts on them. It takes hours, so it runs outside CI.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top tile-slices tile-scan tile-scan-fails top-scan-shift top-scan-shift-fails \
+signoff: signoff-tile signoff-top top-image tile-slices tile-scan tile-scan-fails top-scan-shift top-scan-shift-fails \
 	test-xcheck checks checks-fails
 signoff-tile: tile-signoff
 signoff-top: handoff

@@ -111,7 +111,45 @@ dict for {name net} $nets {
 }
 utl::info FLW 912 "eco: [llength $moved] cells added, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Detailed routing of an ECO can stop with DRT-1231 (a pin without access point) on a net that was not touched.
+# The nets that the message names lose their wires too, and routing runs again, at most three times.
+proc eco_named_nets {block message} {
+  set named {}
+  foreach token [regexp -all -inline {[^\s,;:'"()]+} $message] {
+    set net [$block findNet $token]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $token]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set named [$net getName] $net
+    }
+  }
+  return $named
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt > 3 || ![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  set named [eco_named_nets $block $message]
+  if {![dict size $named]} {
+    error "eco: DRT-1231 names no net of the design: $message"
+  }
+  utl::warn FLW 913 "eco: DRT-1231 on [join [dict keys $named] {, }]; their wires go too, routing again"
+  global_route -start_incremental
+  dict for {name net} $named {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
