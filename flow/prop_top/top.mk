@@ -2,9 +2,10 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 TOP := $(TOP_ROOT)/build/top_flow
 TOP_RESULTS := $(TOP)/results/asap7/prop_top/base
+# The hooks of floorplan and placement, with the shared scripts that they source.
 TOP_SCRIPTS := $(addprefix $(TOP_ROOT)/flow/prop_top/,outline.tcl columns.tcl pins.tcl macros.tcl pdn.tcl plane_straps.tcl \
 	stitch.tcl clocks.tcl) \
-	$(wildcard $(TOP_ROOT)/flow/common/*.tcl)
+	$(addprefix $(TOP_ROOT)/flow/common/,outline.tcl scan.tcl)
 TOP_INPUTS := $(TOP_ROOT)/flow/prop_top/config.mk $(TOP_ROOT)/flow/prop_top/prop_top.sdc
 TOP_STAMP := $(TOP_ROOT)/flow/common/stamp.sh
 
@@ -104,15 +105,28 @@ $(TOP)/route.sha256: $(TOP)/grt.done FORCE
 
 $(TOP)/route.done: $(TOP)/route.sha256
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
-	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FILL
+# The clock buffers, flops and clock gates are RVT, and the filler placer fills beside them with RVT cells only
+# (DPL-0050), so the fill list holds all three Vt sets. It is given from here on, so that the stages before keep
+# their stamps.
+TOP_FILL := FILL_CELLS='$(foreach vt,L SL R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+	DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))'
+TOP_FILL_ORFS := $(TOP_ORFS) $(TOP_FILL)
+$(TOP)/fill.sha256: $(TOP)/route.done FORCE
+	echo "$(TOP_SETTINGS) $(TOP_FILL)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/5_2_route.odb $(TOP_INPUTS)
+
+$(TOP)/fill.done: $(TOP)/fill.sha256
+	$(TOP_FILL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_ROOT)/flow/prop_top/,final_layers.tcl final_corners.tcl)
-$(TOP)/final.sha256: $(TOP)/route.done FORCE
-	echo "$(TOP_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/5_route.odb $(TOP_INPUTS) $(TOP_FINAL_SCRIPTS)
+$(TOP)/final.sha256: $(TOP)/fill.done FORCE
+	echo "$(TOP_SETTINGS) $(TOP_FILL)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/5_route.odb $(TOP_INPUTS) $(TOP_FINAL_SCRIPTS)
 
 $(TOP)/final.done: $(TOP)/final.sha256
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_FILL_ORFS) do-finish do-gds
 	head -4 $(TOP)/reports/asap7/prop_top/base/6_corners.rpt
 	touch $@
 
@@ -120,10 +134,10 @@ $(TOP)/final.done: $(TOP)/final.sha256
 # As at the tile: sign-off's parasitics of the routed top, and eco.tcl's repair into the eco variant, whose
 # 6_final database is the one that sign-off judges.
 TOP_ECO := $(TOP)/results/asap7/prop_top/eco
-TOP_ECO_ORFS := $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO_ORFS := $(TOP_FILL_ORFS) FLOW_VARIANT=eco
 TOP_ROUTED_SIGNOFF := $(TOP)/signoff_routed
 $(TOP)/eco.sha256: $(TOP)/final.done FORCE
-	echo "$(TOP_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/6_final.odb $(TOP_INPUTS) \
+	echo "$(TOP_SETTINGS) $(TOP_FILL)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/6_final.odb $(TOP_INPUTS) \
 		$(TOP_ROOT)/flow/common/eco.tcl $(TOP_FINAL_SCRIPTS)
 
 $(TOP)/eco.done: $(TOP)/eco.sha256
