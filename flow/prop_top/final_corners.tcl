@@ -6,7 +6,10 @@ foreach corner $::env(CORNERS) {
 set summary {}
 foreach corner $::env(CORNERS) {
   foreach {side name} {max setup min hold} {
-    set slack [get_property [find_timing_paths -path_delay $side -scenes $corner] slack]
+    # One worst path comes back for each clock's path group (clk, hclk).
+    set slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $side -scenes $corner] {
+      get_property $path slack
+    }]]
     lappend summary [format "%-5s %-6s worst slack %8.1f ps" $corner $name $slack]
   }
 }
