@@ -113,6 +113,9 @@ $(TOP)/route.done: $(TOP)/route.sha256
 # their stamps.
 TOP_FILL := FILL_CELLS='$(foreach vt,L SL R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
 	DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))'
+# The tile's layout joins the top's GDS from the final stage on.
+TOP_TILE_GDS ?= $(TOP_ROOT)/build/flow/prop_tile/results/asap7/prop_tile/eco/6_final.gds
+TOP_GDS := ADDITIONAL_GDS='$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_TILE_GDS)'
 TOP_FILL_ORFS := $(TOP_ORFS) $(TOP_FILL)
 $(TOP)/fill.sha256: $(TOP)/route.done FORCE
 	echo "$(TOP_SETTINGS) $(TOP_FILL)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/5_2_route.odb $(TOP_INPUTS)
@@ -123,10 +126,11 @@ $(TOP)/fill.done: $(TOP)/fill.sha256
 
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_ROOT)/flow/prop_top/,final_layers.tcl final_corners.tcl)
 $(TOP)/final.sha256: $(TOP)/fill.done FORCE
-	echo "$(TOP_SETTINGS) $(TOP_FILL)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/5_route.odb $(TOP_INPUTS) $(TOP_FINAL_SCRIPTS)
+	echo "$(TOP_SETTINGS) $(TOP_FILL) $(TOP_GDS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/5_route.odb $(TOP_INPUTS) \
+		$(TOP_FINAL_SCRIPTS) $(TOP_TILE_GDS)
 
 $(TOP)/final.done: $(TOP)/final.sha256
-	$(TOP_FILL_ORFS) do-finish do-gds
+	$(TOP_FILL_ORFS) $(TOP_GDS) do-finish do-gds
 	head -4 $(TOP)/reports/asap7/prop_top/base/6_corners.rpt
 	touch $@
 
@@ -134,10 +138,10 @@ $(TOP)/final.done: $(TOP)/final.sha256
 # As at the tile: sign-off's parasitics of the routed top, and eco.tcl's repair into the eco variant, whose
 # 6_final database is the one that sign-off judges.
 TOP_ECO := $(TOP)/results/asap7/prop_top/eco
-TOP_ECO_ORFS := $(TOP_FILL_ORFS) FLOW_VARIANT=eco
+TOP_ECO_ORFS := $(TOP_FILL_ORFS) $(TOP_GDS) FLOW_VARIANT=eco
 TOP_ROUTED_SIGNOFF := $(TOP)/signoff_routed
 $(TOP)/eco.sha256: $(TOP)/final.done FORCE
-	echo "$(TOP_SETTINGS) $(TOP_FILL)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/6_final.odb $(TOP_INPUTS) \
+	echo "$(TOP_SETTINGS) $(TOP_FILL) $(TOP_GDS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/6_final.odb $(TOP_INPUTS) \
 		$(TOP_ROOT)/flow/common/eco.tcl $(TOP_FINAL_SCRIPTS)
 
 $(TOP)/eco.done: $(TOP)/eco.sha256
