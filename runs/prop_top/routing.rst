@@ -89,6 +89,32 @@ this work. Its database is not used further: the top's scan shift
 simulation showed that ``cts_repair.tcl`` had named seven nets like their
 buffers (top clock tree record), so the clock-tree stage ran again in
 top-route-3, whose tree and global route gave the same figures as
-top-route-2 (setup -13.2 ps on three endpoints after global route). Its
-detailed route had just started at the stop of this work, so no
-detailed-route figure of the top is recorded yet.
+top-route-2 (setup -13.2 ps on three endpoints after global route).
+
+The detailed route of top-route-3 ran on eight threads in 68 minutes
+(peak 30.6 GB) and ended clean, with 1,526,863 um of wire and 465,488
+vias (``5_2_route.log``)::
+
+    pass     0      1     2    3   4  5  6  7
+    markers  16257  4627  3268 226 24 4  4  0
+    minutes  25     29    6    4   1  0  0  0
+
+The stock fill stage first stopped with DPL-0050 (no RVT filler), since the
+flops, clock buffers and clock gates are RVT; the fill list now holds the
+RVT set too. The GDS merge then stopped because the tile's layout was not
+among its inputs; it is now.
+
+Extracted at the final stage (``6_corners.rpt``, flow's own extraction,
+each corner's SPEF read apart), the routed top missed by more than at
+global route::
+
+    slow  setup  worst slack    -47.7 ps   scan_pipe_in_q[26] to scan_pipe_in_tile_q[26]
+    slow  hold   worst slack    -18.4 ps
+    fast  setup  worst slack    126.3 ps
+    fast  hold   worst slack    -29.3 ps   scan_in[33] to u_mux.mux_mdl_q[115] (SI)
+
+The setup miss starts at a pipeline register clocked at 691.5 ps and ends
+at one clocked at 585.6 ps, through eight buffers in series; the hold
+misses are input ports (``scan_in``, ``s_mdl_tdata``) into registers
+clocked up to 96 ps after the port's reference latency at FF. The ECO
+stage repairs both kinds on the routed database.
