@@ -1,4 +1,4 @@
-# Boxes in microns for placement_image.py: die, logic cells, flops, SRAMs, tiles and signal pins; taps and fill
+# Boxes in microns for placement_image.py: die, logic cells, flops, SRAMs, tiles and signal pins; taps, fill and decap
 # left out.
 proc write_top_boxes {path} {
   set block [ord::get_db_block]
@@ -11,7 +11,8 @@ proc write_top_boxes {path} {
   puts $boxes "die die [apply $microns $dbu [$block getDieArea]]"
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+        || [string match DECAP* [$master getName]]} continue
     if {[$master getName] eq "prop_tile"} {
       set kind tile
     } elseif {[$master isBlock]} {
