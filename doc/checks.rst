@@ -189,29 +189,52 @@ What has been run
 
 The tile's checks and the first three failure cases were run on the
 tile's ECO database (``make checks`` targets for the tile, with
-``CHECKS_BUILD`` outside the flow's folders). The top had no final
-database yet, so the top's targets and flat timing were run only to see
-them fail on the missing files.
+``CHECKS_BUILD`` outside the flow's folders). The top's checks, flat
+timing in both modes at both corners and the flat-timing failure case
+were run on the final top of run top-route-3 (its ECO database, commit
+8bb754c) with the tile's ECO netlist and SPEF in each of the eight
+instances.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - prop_tile
+     - prop_top
    * - SLVT share
      - 1,167 of 29,288 cells, 4.0%
+     - 3,676 of 40,917 cells, 9.0% (pass)
    * - utilization
      - 57.8% at the floorplan, 61.9% final, same core
+     - 50.1% at the floorplan, 50.7% final, same core (pass)
    * - port registers, SS
      - mean 233.0 ps, 387 port registers within 22.8 ps
+     - clk: mean 567.3 ps, 1,113 port registers within 182.4 ps, 740 of
+       them more than 30 ps off (fail); hclk within 6.2 ps
    * - port registers, FF
      - mean 133.9 ps, 387 port registers within 15.5 ps
+     - clk: mean 359.1 ps, within 155.0 ps, 446 more than 30 ps off
+       (fail); hclk within 6.2 ps
+   * - flat timing, ``func`` SS
+     - (in the top's run)
+     - setup -26.5 ps (fail), hold +6.2 ps, hold inside a tile +25.0 ps
+   * - flat timing, ``func`` FF
+     - (in the top's run)
+     - setup +126.9 ps, hold +1.0 ps, hold inside a tile +6.9 ps (pass)
+   * - flat timing, ``shift`` SS
+     - (in the top's run)
+     - setup +731.3 ps, hold +19.3 ps, hold inside a tile +25.0 ps (pass)
+   * - flat timing, ``shift`` FF
+     - (in the top's run)
+     - setup +827.9 ps, hold +1.0 ps, hold inside a tile +6.9 ps (pass)
+   * - top scan shift
+     - (its own four chains, tile bench)
+     - 37 of 37 chains pass on the ECO netlist
    * - failure cases
      - all three fail as expected (35.9% SLVT, 52.0% utilization,
        146.1 ps off the mean)
+     - flat timing with the tile's SPEF scaled fails (setup -940.2 ps);
+       the scan test with two SI nets swapped fails (35 passed, 2 failed)
 
-The top's scripts and the flat script were also exercised end to end
-on the top's clock-tree database, with a netlist and a
-placement-estimated SPEF written from it, and with the tile's ECO
-netlist and SPEF. Those figures belong to an unrouted top and are not
-results. No check has been run on the final top.
+The failing figures are listed in signoff/pending (``flat_timing``,
+``clock_latency_ports``).

@@ -154,13 +154,15 @@ Each row names the commit whose files made it.
      - 40,564 cells, 5,004 um2
      - `top routing <prop_top/routing.rst>`_, `top clock tree <prop_top/clock_tree.rst>`_
    * - top-route-3
-     - prop_top as top-route-2, clock tree again with the delay-buffer nets renamed
-     - 253ac05
-     - global route (detailed route started at the stop of this work)
-     - -13.2 (global route, scan_pipe_in_tile_q[20])
-     - -13.2
-     - hold repair at global route running at the stop
-     - 0 after extra iterations
-     - 
-     - 
-     - `top routing <prop_top/routing.rst>`_
+     - prop_top as top-route-2, clock tree again with the delay-buffer nets
+       renamed; detailed route, fill, final and ECO with the scripts of the
+       commits up to 61e61f7 (fill list, GDS merge, final report)
+     - 253ac05 (tree), 61e61f7 (route to ECO)
+     - ECO, GDS, views; full ``signoff`` run
+     - -26.3 (sign-off, SS, after the ECO; -47.7 before it)
+     - -0.031 ns over 2 endpoints (sign-off)
+     - +1.0 (flow, FF, after the ECO; sign-off's hold passes)
+     - 0
+     - 0 after detailed route and after the ECO's route
+     - 40,917 cells, 5,030 um2 (own script, final)
+     - `top routing <prop_top/routing.rst>`_, `top clock tree <prop_top/clock_tree.rst>`_

@@ -118,3 +118,35 @@ at one clocked at 585.6 ps, through eight buffers in series; the hold
 misses are input ports (``scan_in``, ``s_mdl_tdata``) into registers
 clocked up to 96 ps after the port's reference latency at FF. The ECO
 stage repairs both kinds on the routed database.
+
+ECO
+---
+
+The ECO stage (``flow/common/eco.tcl``) timed the routed top with
+sign-off's parasitics of that database (``signoff run --only parasitics
+-D stage=base``) and repaired it in place (``6_0_eco.log``)::
+
+    eco: before, setup 6, hold 260, slew 230, capacitance 0; worst setup -47.7 ps, hold -16.4 ps
+    repair_design   16 resized, 68 buffers in 138 nets
+    repair_timing   setup -3.5 to +3.2 ps (3 resized); hold -16.4 to +0.7 ps, 285 hold buffers
+    eco: 372 cells added, resized or moved, 742 nets to route again
+
+Its detailed route, though only 742 nets had lost their wires, ran over
+the whole top: 3,284 markers after the first pass, then 283, 200, 2, 1,
+1 and 0, in 99 minutes on four threads with 30.9 GB at its peak. No
+DRT-1231 stop came.
+
+After the ECO the flow's final report, each corner's SPEF read apart,
+gave::
+
+    slow  setup  worst slack    -26.3 ps   u_seq.sram_oldest_q[8] to u_mux.mux_zst_q[409]
+    slow  hold   worst slack     18.5 ps
+    fast  setup  worst slack    126.9 ps
+    fast  hold   worst slack      1.0 ps
+
+The remaining setup miss is a select line of the rotation mux: one
+register drives about 150 loads through a buffer tree whose last
+branch ends in an ``OR4x1`` with 211 ps of output slew. It was -18.5 ps
+before the ECO, which timed it on the parasitics from before its own
+reroute; the buffer tree's new wires made it worse. Sign-off's figures
+are in the sign-off record (runs/prop_top/signoff.rst).
