@@ -73,8 +73,9 @@ the plan, rows C1 to C4 from a second reading of the same plan.
        are widened over the plane columns, and the limit is split 0.4% in
        the tile and 1.6% at the top.
      - tile: full ``signoff`` run, static drop 0.39% against 0.4%; top:
-       ``signoff run --only power,ir`` with the bump feed (not yet run,
-       listed as pending)
+       full ``signoff`` run with the bump feed (run top-route-3 after its
+       ECO), power passes and the static drop is 1.92% on VDD and 2.23%
+       on VSS against 1.6%, worst over the tiles; listed as pending
    * - R8
      - Hold repair on 5,048 fakeram inputs could add 5,000 to 10,000
        buffers and pass the top's cell estimate.
@@ -87,7 +88,8 @@ the plan, rows C1 to C4 from a second reading of the same plan.
        640 ps against a register mean of 593 ps, and repair added 2,094
        hold buffers, 1,024 more for the result gate and 1,289 at global
        route (4,407), so the top has 40,564 cells against the ceiling of
-       36,000; listed as open (top clock tree record)
+       36,000; the final top of run top-route-3 has 40,917 after 285 more
+       hold buffers in its ECO; listed as open (top clock tree record)
    * - R9
      - Choosing ``ANGLE_W`` for a cell count could look like logic added
        for size and changes the bit-exact model after the RTL exists.

@@ -12,17 +12,18 @@ register block. The target is ASAP7 at 1.0 GHz, with one result plane every
 ![prop_top after placement (run top-route-2): SRAM columns (grey), tiles (green), logic (blue), flops (orange), pins (red)](runs/prop_top/placed.png)
 
 **Status: not signed off.** `prop_tile` gives SIGNOFF PASS, rebuilt from
-an empty build directory (its flow files unchanged since tile-route-1
-apart from the views script, which now also writes the hand-off SDC),
-with the same figures as run tile-route-1 (recorded in runs/signoff.csv). `prop_top` has scan chains,
-its clock tree and a clean global route at full size on the tile's
-routed views (run top-route-2, setup WNS -13.2 ps on three scan pipeline
-endpoints, hold +5.0 ps). The top's scan shift simulation then found
-seven clock nets named like their buffers, which Verilog does not allow.
-With the clock-tree script fixed, run top-route-3 built the tree again
-and reached the same global-route figures; its detailed routing was
-started after this commit. The top has no routed database and no full
-`signoff` run yet, so the design as a whole is not signed off.
+an empty build directory with the same figures as run tile-route-1
+(recorded in runs/signoff.csv). `prop_top` is routed, filled, repaired by
+its ECO stage and streamed to GDS with the tile's layout inside (run
+top-route-3, flow files of commit 61e61f7), and a full `signoff` run in
+both modes gives SIGNOFF FAIL (runs/prop_top/signoff.rst). Its misses,
+each listed in signoff/pending with its figure: setup -26.3 ps at SS on
+two endpoints of a rotation-mux select line, 71 pins over the 0.32 ns
+slew limit, the clock's port skew (181.8 ps against 50 ps) and slew at
+the scan pipeline registers, and a static drop of 1.92% (VDD) and 2.23%
+(VSS) against 1.6%. Hold passes in both modes at both corners, and LVS,
+equivalence, RTL match, gate-level simulation, crossings, power and
+coverage pass at the top. The design as a whole is not signed off.
 
 The RTL is frozen at commit 1b3f144 (specification, opening section).
 
@@ -34,21 +35,21 @@ with its commit. Placement and global-route figures use estimated wires.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same figures |
-| compute clock, top | 1.0 GHz at SS with OCV | setup WNS -13.2 ps (3 scan pipeline endpoints), hold +5.0 ps after global route | top-route-2, 1b3f144 |
+| compute clock, top | 1.0 GHz at SS with OCV | setup -26.3 ps at SS (2 endpoints), hold passes at SS and FF (sign-off); flat: setup -26.5 ps, hold +1.0 ps at FF | top-route-3 after its ECO, 61e61f7 |
 | tile latency | fixed, at most 36 cycles | 33 cycles, equal in every instance | tile bench, top bench |
 | plane rate | 160 cycles a plane | 160 (`plane_cycles`, 16-plane workload) | top bench `workload` |
 | bit-exact results | reference model | every beat of every bench run | both benches |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI, b32f063 |
 | tile cells | about 24,000 (limit 48,000) | 26,584 after synthesis, 29,288 routed | tile-route-1 |
-| top cells | about 18,000 (limit 36,000) | 22,479 after synthesis, 40,564 after global route, of which 4,407 hold buffers | top-route-2 |
+| top cells | about 18,000 (limit 36,000) | 22,479 after synthesis, 40,917 final (own count without taps, fill and decap), of which 4,407 hold buffers from the tree and global route and 285 from the ECO | top-route-3 |
 | tile utilization | 58% at start | 57.8% at the floorplan, 61.9% routed (own script) | tile-route-1 |
-| top utilization | 50% | 50.0% at the floorplan, core 372.2 x 570.8 um | top-route-2 |
-| SLVT share | at most 28% a level | tile 4.0% (own script); top 9.1% after global route (count on the flow database), own script not run on a final top | tile-route-1 |
-| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF (own script) | tile-route-1 |
+| top utilization | 50% | 50.1% at the floorplan, 50.7% final, core 372.2 x 570.8 um (own script) | top-route-3 |
+| SLVT share | at most 28% a level | tile 4.0%, top 9.0% (own script) | tile-route-1, top-route-3 |
+| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk 182.4 ps at SS, 155.0 ps at FF (fail), hclk 6.2 ps (own script) | tile-route-1, top-route-3 |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed | tile-route-1 |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top not run | tile-route-1 |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top 1.92% VDD, 2.23% VSS with the bump feed (fail) | tile-route-1, top-route-3 |
 | routing, DRC, LVS | clean | tile clean; top not judged | tile-route-1 |
-| flat timing | both levels met together | not run: no final top | |
+| flat timing | both levels met together | setup -26.5 ps at SS in `func` (fail); `func` FF, `shift` SS and FF pass | top-route-3 |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
 the synthesized netlist with scan flops:
@@ -62,10 +63,10 @@ the synthesized netlist with scan flops:
 | core at 50% utilization, 372.2 x 570.8 um | 212,452 |
 | die, 374.4 x 572.9 um | 214,498 |
 
-After the clock tree, repair and global routing the top holds 40,564
-standard cells of 5,004 um2 (3,674 SLVT, 9.1% by count, flow database of
-top-route-2), about 18,000 more cells than after synthesis, 4,407 of them
-hold buffers (runs/prop_top/clock_tree.rst).
+The final top (run top-route-3 after its ECO) holds 40,917 standard
+cells of 5,030 um2 (3,676 SLVT, 9.0% by count), about 18,400 more than
+after synthesis, most of them hold buffers and repair buffers
+(runs/prop_top/clock_tree.rst, runs/prop_top/routing.rst).
 
 ## What is closed and what is open
 
@@ -83,26 +84,34 @@ Closed:
   LEF and Liberty views at SS, TT and FF (each written in a session of its
   own, without the ports' driving cell), with scan shift simulation of
   its four chains and a full `signoff` run that passes;
-- the top flow from synthesis to GDS and ECO as scripts (`make top-eco`,
-  `make top-views`), with scan stitching, the clock-tree scripts and the
-  bump feed points for sign-off's drop analysis;
-- our own checks (doc/checks.rst): SLVT share, utilization,
-  port-register clocks, flat timing, the top's scan shift simulation and
-  the scan chain check in CI. Each has been seen to fail on a bad input,
-  except flat timing, whose failure case has only run on a stand-in top
-  written from a clock-tree database.
+- the top through scan stitching, clock tree, detailed routing, fill,
+  ECO, GDS (with the tile's layout) and its views (run top-route-3), all
+  as scripts (`make top-views`, `make top-image`), and a full `signoff`
+  run on it in both modes whose failures are listed in signoff/pending
+  (runs/prop_top/signoff.rst);
+- our own checks (doc/checks.rst), run on the final netlists of both
+  levels: SLVT share, utilization, port-register clocks, flat timing in
+  both modes at both corners, the top's scan shift simulation (37 of 37
+  chains on the ECO netlist) and the scan chain check in CI. Each has
+  been seen to fail on a bad input, flat timing on the real top.
 
 Open (signoff/pending lists each with its figure):
 
-- the top's clock tree again (after the net-name fix), its detailed
-  routing, GDS, ECO and its full `signoff` run in both modes, with the
-  static drop of the bump-fed grid;
-- our own checks on the final top: flat timing, SLVT share, utilization,
-  port-register clocks and scan shift;
+- the top's sign-off misses: setup -26.3 ps at SS on two endpoints, 71
+  slew misses that the ECO's reroute made, the clock's port skew of
+  181.8 ps and a 248 ps clock slew at the scan pipeline registers, whose
+  spread-out sinks share leaf buffers, and a static drop of 1.92% (VDD)
+  and 2.23% (VSS) against 1.6%, worst over the tiles;
+- our own checks that fail on the final top: flat setup at SS (the same
+  path), and the port registers' clock arrivals (182.4 ps from the mean
+  at SS against 30 ps);
+- the ECO's detailed route reroutes the whole top (99 minutes for 742
+  nets), so each ECO round at the top costs about two hours;
 - weaknesses listed in signoff/pending: the clock gates' subtrees differ
   by up to 200 ps, which costs hold buffers and puts the top's cell count
-  above its estimate; the tiles' registers are clocked 19 to 39 ps after
-  the top's mean; the hresetn toggle race is argued, not tested.
+  (40,917) above its estimate of 36,000; the tiles' registers are
+  clocked 19 to 39 ps after the top's mean (tree of top-route-2, rebuilt
+  alike in top-route-3); the hresetn toggle race is argued, not tested.
 
 ## Building and testing
 
