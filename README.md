@@ -23,7 +23,7 @@ slew limit, the clock's port skew (181.8 ps against 50 ps) and slew at
 the scan pipeline registers, and a static drop of 1.92% (VDD) and 2.23%
 (VSS) against 1.6%. Hold passes in both modes at both corners, and LVS,
 equivalence, RTL match, gate-level simulation, crossings, power and
-coverage pass at the top. The design as a whole is not signed off.
+coverage pass at the top, as do routing, DRC and LVS. The design as a whole is not signed off.
 
 The RTL is frozen at commit 1b3f144 (specification, opening section).
 
@@ -48,7 +48,7 @@ with its commit. Placement and global-route figures use estimated wires.
 | port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk 182.4 ps at SS, 155.0 ps at FF (fail), hclk 6.2 ps (own script) | tile-route-1, top-route-3 |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed | tile-route-1 |
 | static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top 1.92% VDD, 2.23% VSS with the bump feed (fail) | tile-route-1, top-route-3 |
-| routing, DRC, LVS | clean | tile clean; top not judged | tile-route-1 |
+| routing, DRC, LVS | clean | tile clean; top clean (sign-off routing, drc, lvs) | tile-route-1, top-route-3 |
 | flat timing | both levels met together | setup -26.5 ps at SS in `func` (fail); `func` FF, `shift` SS and FF pass | top-route-3 |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
