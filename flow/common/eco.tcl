@@ -1,5 +1,7 @@
 # Repair of a routed block, timed with sign-off's parasitics. With nothing to repair the database is written as it
-# was read.
+# was read. ECO_CLOCK_TCL may name a script of clock edits, sourced before the repair; ECO_SETUP_MARGIN (ps) and
+# ECO_SLEW_MARGIN (percent) leave room for the reroute, which the repair cannot see. All three are unset in the first
+# round of each level.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -27,12 +29,13 @@ proc eco_summary {when failures} {
 }
 set before [eco_failures $hold_margin]
 eco_summary before $before
+set clock_edits [expr {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""}]
 
 set failing 0
 foreach {kind count} $before {
   incr failing $count
 }
-if {!$failing} {
+if {!$failing && !$clock_edits} {
   utl::info FLW 911 "eco: nothing to repair, the routed database is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -53,7 +56,7 @@ foreach inst [$block getInsts] {
 }
 set wiring {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set wiring [$net getName] [net_pins $net]
   }
 }
@@ -63,8 +66,13 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
-repair_design
-repair_timing -setup -hold -setup_margin 0 -hold_margin [expr {$hold_margin + 2}]
+if {$clock_edits} {
+  source $::env(ECO_CLOCK_TCL)
+}
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin [expr {$hold_margin + 2}]
 
 set moved {}
 foreach inst [$block getInsts] {
@@ -90,7 +98,7 @@ foreach inst [$block getInsts] {
 
 set nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
   if {![dict exists $wiring $name] || [dict get $wiring $name] ne [net_pins $net]} {
     dict set nets $name $net
@@ -99,7 +107,7 @@ foreach net [$block getNets] {
 foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set nets [$net getName] $net
     }
   }
