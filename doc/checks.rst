@@ -39,6 +39,11 @@ the missing file named. Logs go to ``build/checks`` (``CHECKS_BUILD``).
      - setup and hold slack of at least 0
      - final netlists and SPEF of both levels, SS and FF, ``func`` and
        ``shift``
+   * - ``check-ir-top``
+     - ``ir_top.tcl``
+     - 1.6% static drop at the top, at its own cells and at the tiles
+     - final top database; power report and feed points of the top's
+       full sign-off run; the tile's power from its own run
 
 ``make checks`` runs them all and ``make checks-fails`` runs the
 failure cases below. The final files are those that sign-off judges,
@@ -153,6 +158,32 @@ slew, capacitance or fanout, no unconstrained endpoint and no
 exception, and it uses the flow's extracted SPEF of each level
 (``CHECKS_FLAT_TILE_SPEF`` names another tile SPEF).
 
+Static drop with the tiles spread
+---------------------------------
+
+Sign-off's drop analysis draws each tile's whole current (18.47 mW, from
+the tile's own run) at one node at the tile's centre, on the tile's M6
+pin straps. Its report of the final top of run top-route-3 shows it: in
+``ir/VSS.current.csv`` 1.7 mA leaves the node (280.26, 41.649) of
+``u_tile0`` along each M6 segment, and the drop it gives there (15.6 mV
+on VSS, 13.4 mV on VDD at ``u_tile7``) is that node's spreading
+resistance through the tile's own straps, while the top's cells round
+the tiles read under 1 mV. The tile's own drop (0.39%) is judged in the
+tile's run; at the top the figure that counts is where the tile's pins
+meet the top's grid.
+
+``ir_top.tcl`` cuts each tile, in a scratch copy of the final database,
+into 32 parts (8 columns, 4 rows), each a block with the pieces of the
+tile's supply pins over it and a 32nd of the tile's power, and solves
+the grid with OpenROAD's analyzer, fed at the same points as sign-off
+(``signoff/prop_top.bumps.toml``) and with each instance's power from
+the top's sign-off power report plus the SRAM powers that the
+specification's limits add. It judges the worst drop over the top's own
+cells and SRAMs and over the tile parts, each against 1.6%. Resistances
+are the database's; M8 and M9 are raised to M7's value. It stands in
+for sign-off's figure at the tiles only; the drop over the top's own
+cells is sign-off's to judge, and the check reports it as a cross-check.
+
 Failure cases
 -------------
 
@@ -183,6 +214,9 @@ and looks for the expected FAIL line.
      - tile SPEF with every resistance and capacitance five times its
        value (``tests/cases/spef_scale.py``)
      - negative setup slack in ``func`` at SS
+   * - ``check-ir-top-fails``
+     - every power three times its value (``IR_SCALE=3``)
+     - drop over 1.6% at the tiles on VDD
 
 What has been run
 -----------------
@@ -227,6 +261,11 @@ instances.
    * - flat timing, ``shift`` FF
      - (in the top's run)
      - setup +827.9 ps, hold +1.0 ps, hold inside a tile +6.9 ps (pass)
+   * - static drop, tiles in parts
+     - (judged in its own sign-off run, 0.39%)
+     - VDD 1.22% over the top's cells, 0.67% at the tiles (pass); VSS
+       1.76% over the top's cells (fail, 12.3 mV at the west edge), 0.64%
+       at the tiles
    * - top scan shift
      - (its own four chains, tile bench)
      - 37 of 37 chains pass on the ECO netlist
@@ -234,7 +273,11 @@ instances.
      - all three fail as expected (35.9% SLVT, 52.0% utilization,
        146.1 ps off the mean)
      - flat timing with the tile's SPEF scaled fails (setup -940.2 ps);
-       the scan test with two SI nets swapped fails (35 passed, 2 failed)
+       the scan test with two SI nets swapped fails (35 passed, 2 failed);
+       the drop check with every power tripled fails (VDD 2.00% at the
+       tiles)
 
 The failing figures are listed in signoff/pending (``flat_timing``,
-``clock_latency_ports``).
+``clock_latency_ports``, and the VSS drop under ``prop_top:ir:drop/VSS``).
+The drop check ran on the final top of top-route-3 with the power report
+of its full sign-off run; it has not run on any other database.

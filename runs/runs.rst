@@ -166,3 +166,15 @@ Each row names the commit whose files made it.
      - 0 after detailed route and after the ECO's route
      - 40,917 cells, 5,030 um2 (own script, final)
      - `top routing <prop_top/routing.rst>`_, `top clock tree <prop_top/clock_tree.rst>`_
+   * - top-route-3 eco2
+     - prop_top, a second ECO round on top-route-3's ECO database: clock
+       edits at the port registers, reroute margins
+     - 457410b
+     - second ECO, GDS; not adopted, no ``signoff`` run
+     - -208.9 (flow, SS)
+     - not read
+     - -9.4 (flow, FF)
+     - 0
+     - 1 after the ECO's route
+     - not counted
+     - `top routing <prop_top/routing.rst>`_

@@ -28,9 +28,9 @@ CHECKS_CORNERS := slow fast
 .PHONY: checks checks-fails check-slvt check-slvt-tile check-slvt-top check-slvt-fails \
 	check-utilization check-utilization-tile check-utilization-top check-utilization-fails \
 	check-port-clocks check-port-clocks-tile check-port-clocks-top check-port-clocks-fails \
-	check-flat-timing check-flat-timing-fails
-checks: check-slvt check-utilization check-port-clocks check-flat-timing
-checks-fails: check-slvt-fails check-utilization-fails check-port-clocks-fails check-flat-timing-fails
+	check-flat-timing check-flat-timing-fails check-ir-top check-ir-top-fails
+checks: check-slvt check-utilization check-port-clocks check-flat-timing check-ir-top
+checks-fails: check-slvt-fails check-utilization-fails check-port-clocks-fails check-flat-timing-fails check-ir-top-fails
 
 # SLVT SHARE
 check-slvt: check-slvt-tile check-slvt-top
@@ -128,3 +128,21 @@ check-flat-timing-fails:
 	! $(call flat_timing,func-slow,$(CHECKS_BUILD)/tile_scaled.spef,$(CHECKS_BUILD)/flat_scaled) \
 	  | tee $(CHECKS_BUILD)/flat_scaled.log
 	grep -q "^flat_timing: FAIL, func slow: setup slack -" $(CHECKS_BUILD)/flat_scaled.log
+
+# STATIC DROP WITH THE TILES' CURRENT SPREAD
+# Stands in for sign-off's drop figure at the tiles, which draws each tile's current at one node (signoff/pending).
+# It reads the power report and feed points of the top's full sign-off run and the tile's power from the tile's own.
+CHECKS_TOP_SIGNOFF ?= build/signoff/prop_top_full
+CHECKS_TILE_SIGNOFF ?= build/signoff/prop_tile_full
+checks_ir = IR_ODB=$(CHECKS_TOP_FINAL)/6_final.odb IR_POWER=$(CHECKS_TOP_SIGNOFF)/power/instances.tsv \
+	IR_TILE_MW=$$(python3 -c "import json; print(json.load(open('$(CHECKS_TILE_SIGNOFF)/report.json'))['checks']['power']['figures']['power_mw']['value'])") \
+	IR_SOURCES=signoff/prop_top.bumps.toml IR_LIMITS=signoff/prop_top.limits.toml IR_VOLTS=0.7
+check-ir-top:
+	mkdir -p $(CHECKS_BUILD)/ir_top
+	$(checks_ir) IR_OUT=$(CHECKS_BUILD)/ir_top $(CHECKS_OPENROAD) scripts/ir_top.tcl | tee $(CHECKS_BUILD)/ir_top.log
+# The failure case: every power tripled, which takes the tiles past the limit too.
+check-ir-top-fails:
+	mkdir -p $(CHECKS_BUILD)/ir_top_tripled
+	! $(checks_ir) IR_SCALE=3 IR_OUT=$(CHECKS_BUILD)/ir_top_tripled $(CHECKS_OPENROAD) scripts/ir_top.tcl \
+	  | tee $(CHECKS_BUILD)/ir_top_tripled.log
+	grep -q "ir_top: FAIL VDD at the tiles" $(CHECKS_BUILD)/ir_top_tripled.log

@@ -150,3 +150,34 @@ branch ends in an ``OR4x1`` with 211 ps of output slew. It was -18.5 ps
 before the ECO, which timed it on the parasitics from before its own
 reroute; the buffer tree's new wires made it worse. Sign-off's figures
 are in the sign-off record (runs/prop_top/signoff.rst).
+
+Second ECO round (eco2, not adopted)
+------------------------------------
+
+A second round (``make top-eco2``, flow files of commit 457410b) ran on
+the first round's database, timed with sign-off's parasitics of it
+(``-D stage=eco``), with the clock edits of ``eco_clocks.tcl``, a setup
+margin of 20 ps, a slew margin of 15% and a hold margin of 3 ps
+(``6_0_eco.log``)::
+
+    eco: before, setup 2, hold 1, slew 71, capacitance 0; worst setup -26.3 ps, hold 1.0 ps
+    eco clocks: gate u_result.u_gate_out.u_icg stays, its 129 port registers 115.1 ps late, enable slack 37.8 ps
+    eco clocks: gate u_wf_fill.u_gate_in.u_icg from 486.4 ps to delaynet_44_clk (425.3 ps, 2.1 um away),
+                its 256 port registers 55.3 ps late
+    eco clocks: 256 early port registers on chains, 249 late ones left, 21 slow clock pins, 51 groups
+    repair_design   97 resized, 54 buffers in 197 nets
+    repair_timing   582 hold endpoints, 1,105 hold buffers, RSZ-0064 (not all repaired within the margin)
+    eco: 1454 cells added, resized or moved, 2674 nets to route again
+
+The detailed route took 56 minutes on eight threads (peak 32.6 GB) and
+ended with one violation. The flow's final report (each corner's SPEF
+read apart) gave setup -208.9 ps and hold +14.1 ps at SS, setup
++104.0 ps and hold -9.4 ps at FF: worse than the first round's database
+in setup and in hold at FF, and not clean. The database is not adopted;
+sign-off, the views and the own checks stay on the first round's
+database. It was not run through ``signoff``, and the cause of the setup
+figure has not been read from the paths yet. The clock edits themselves
+did what the placement estimates had shown (the model fill's early
+registers on chains, the wave-field input gate 61 ps earlier); the
+1,105 hold buffers that followed them are the likely cause and the next
+thing to read.

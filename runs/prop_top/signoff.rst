@@ -42,3 +42,14 @@ ECO's reroute, after a repair timed on the parasitics from before it; the
 clock misses sit at scan pipeline registers placed between pin and tile,
 which share a leaf buffer with sinks 70 um away; the drop is worst over
 the tiles. Each is listed in signoff/pending.
+
+The drop at the tiles, read afterwards from the same run's
+``ir/VSS.current.csv``: the analysis draws each tile's whole 18.47 mW at
+one node at the tile's centre on its M6 pin straps (1.7 mA leaves
+(280.26, 41.649) of ``u_tile0`` along each M6 segment), so the figure
+that it gives at the tiles is that node's spreading resistance through
+the tile's own straps. Over the top's own cells the same run's voltage
+report reads at most 8.6 mV on VDD (1.22%) and 12.3 mV on VSS (1.76%),
+both at the clock delay buffers on the west edge. signoff/pending lists
+``drop/VDD`` as a ``tool:`` row, with the own check ``check-ir-top``
+standing in (doc/checks.rst), and ``drop/VSS`` as a miss of the design.

@@ -20,8 +20,13 @@ both modes gives SIGNOFF FAIL (runs/prop_top/signoff.rst). Its misses,
 each listed in signoff/pending with its figure: setup -26.3 ps at SS on
 two endpoints of a rotation-mux select line, 71 pins over the 0.32 ns
 slew limit, the clock's port skew (181.8 ps against 50 ps) and slew at
-the scan pipeline registers, and a static drop of 1.92% (VDD) and 2.23%
-(VSS) against 1.6%. Hold passes in both modes at both corners, and LVS,
+the scan pipeline registers, and a static drop of 2.23% on VSS against
+1.6% (1.76% over the top's own cells, at the west edge). Sign-off's VDD
+drop figure (1.92%) sits at a tile's centre, where its analysis draws
+the whole tile's current at one node; that item is listed as a `tool:`
+row, and the own check that stands in (`make check-ir-top`, tiles cut
+into parts) gives 0.67% at the tiles and 1.22% over the top's cells.
+Hold passes in both modes at both corners, and LVS,
 equivalence, RTL match, gate-level simulation, crossings, power and
 coverage pass at the top, as do routing, DRC and LVS. The design as a whole is not signed off.
 
@@ -47,7 +52,7 @@ with its commit. Placement and global-route figures use estimated wires.
 | SLVT share | at most 28% a level | tile 4.0%, top 9.0% (own script) | tile-route-1, top-route-3 |
 | port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk 182.4 ps at SS, 155.0 ps at FF (fail), hclk 6.2 ps (own script) | tile-route-1, top-route-3 |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed | tile-route-1 |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top 1.92% VDD, 2.23% VSS with the bump feed (fail) | tile-route-1, top-route-3 |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top (sign-off) 1.92% VDD, 2.23% VSS with the bump feed (fail), both worst at a tile's single current node; own check with the tiles spread: VDD 1.22% (pass), VSS 1.76% (fail) over the top's cells, 0.67% and 0.64% at the tiles | tile-route-1, top-route-3 |
 | routing, DRC, LVS | clean | tile clean; top clean (sign-off routing, drc, lvs) | tile-route-1, top-route-3 |
 | flat timing | both levels met together | setup -26.5 ps at SS in `func` (fail); `func` FF, `shift` SS and FF pass | top-route-3 |
 
@@ -91,22 +96,37 @@ Closed:
   (runs/prop_top/signoff.rst);
 - our own checks (doc/checks.rst), run on the final netlists of both
   levels: SLVT share, utilization, port-register clocks, flat timing in
-  both modes at both corners, the top's scan shift simulation (37 of 37
+  both modes at both corners, the top's static drop with the tiles' current
+  spread over their pins (`make check-ir-top`, standing in for sign-off's
+  figure at the tiles), the top's scan shift simulation (37 of 37
   chains on the ECO netlist) and the scan chain check in CI. Each has
-  been seen to fail on a bad input, flat timing on the real top.
+  been seen to fail on a bad input, flat timing on the real top;
+- the hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
+  SS, TT and FF, netlist, SPEF, SDC), built from the signed databases.
 
 Open (signoff/pending lists each with its figure):
 
 - the top's sign-off misses: setup -26.3 ps at SS on two endpoints, 71
   slew misses that the ECO's reroute made, the clock's port skew of
   181.8 ps and a 248 ps clock slew at the scan pipeline registers, whose
-  spread-out sinks share leaf buffers, and a static drop of 1.92% (VDD)
-  and 2.23% (VSS) against 1.6%, worst over the tiles;
+  spread-out sinks share leaf buffers, and a static drop of 2.23% on VSS
+  against 1.6% (1.76% over the top's own cells, at the clock delay
+  buffers on the west edge, 50 um from the nearest VSS bump column);
+  sign-off's VDD figure of 1.92% is a `tool:` row (the tile's current at
+  one node), with the own check passing at 1.22%;
+- a second ECO round (`make top-eco2`, run top-route-3 eco2) moved the
+  wave-field input gate's subtree 61 ps earlier and hung the model fill's
+  early port registers on buffer chains, but its hold repair added 1,105
+  buffers and the result missed setup by 208.9 ps at SS and hold by 9.4 ps
+  at FF (flow figures) with one routing violation, so it is not adopted;
+  the result stream's output gate (129 port registers, 115 ps late) can
+  not move earlier while its enable, a port, has 38 ps of slack;
 - our own checks that fail on the final top: flat setup at SS (the same
   path), and the port registers' clock arrivals (182.4 ps from the mean
   at SS against 30 ps);
 - the ECO's detailed route reroutes the whole top (99 minutes for 742
-  nets), so each ECO round at the top costs about two hours;
+  nets on four threads, 56 minutes for 2,674 nets on eight), so each ECO
+  round at the top costs one to two hours;
 - weaknesses listed in signoff/pending: the clock gates' subtrees differ
   by up to 200 ps, which costs hold buffers and puts the top's cell count
   (40,917) above its estimate of 36,000; the tiles' registers are
