@@ -171,14 +171,17 @@ sections.
        ``res_out_q`` with its 550 ps budget once its select fans out to 130
        registers.
      - medium
-     - Not closed. After the tree of run top-route-4 the path misses by
-       69.2 ps at SS: the select's buffer tree spans the 540 um of the
-       east edge, and the reference register's late derate adds about
-       80 ps. A fence of the registers around the port failed detailed
-       placement in the crowded east strip. Open in signoff/pending
-       (``prop_top:slack``), with a pointer between two output registers
-       as the next fix.
-     - run top-route-4 after the tree (runs/prop_top/clock_tree.rst)
+     - After the tree of run top-route-4 the path missed by 69.2 ps at
+       SS: one select's buffer chain spanned the 540 um of the east edge,
+       and a fence of the registers around the port failed detailed
+       placement in the crowded east strip. The RTL now gives each 16-bit
+       lane its own copy of the output valid and so its own select beside
+       its pins (specification, Advance and result back-pressure). After
+       the tree of run top-route-5 the worst path from ``m_res_tready``
+       meets setup by 42.2 ps at SS (placement parasitics); the routed
+       figure is in the run's record.
+     - top bench (all runs, ``skid`` among them), coverage and mutants on
+       the changed RTL; run top-route-5 after the tree
    * - D5
      - The 20 ps lead of the input-port branches cannot cancel the OCV on
        their hold from the port, and the text did not give the hold delay

@@ -593,7 +593,20 @@ it reaches the sweep queue. The output register ``res_out_q`` is one of
 them. It is clocked by the free clock and holds by a select on D, which
 loads the next beat when the register is free (no beat held, or
 ``m_res_tready`` high) and a beat is waiting, and it has no clock gate
-(Clocks and scan). Each isolated ``m_res_tready`` drop stops the
+(Clocks and scan). The register's 130 selects do not share one net: each
+16-bit lane, which leaves on the east edge beside its tile, has its own
+copy of the output valid (``g_lane[t].lane_valid_q``, equal to
+``res_out_valid_q`` with the same reset and next value, kept apart
+through synthesis) and forms its own select from that copy and
+``m_res_tready``. The port so drives eight selects beside their lanes,
+and the two beat marks stay with the control registers. One shared select
+had to cross the 540 um of the east edge after the 550 ps budget, through
+a chain of placement buffers, and missed setup by 71.1 ps at SS after
+placement (run top-route-4)::
+
+    -71.1   slack (VIOLATED)   m_res_tready (in) to u_result.res_out_q[1]$_DFFE_PP_/D
+
+Each isolated ``m_res_tready`` drop stops the
 pipeline for a few cycles, because the buffer holds no more than the
 round trip.
 

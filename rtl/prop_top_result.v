@@ -153,8 +153,37 @@ module prop_top_result (
   wire [ENTRY_W-1:0] out_next = skid_empty ? col_entry : skid_entries[ENTRY_W*skid_read_q +: ENTRY_W];
   wire [ENTRY_W-1:0] out_filled = out_fill ? out_next : res_out_q;
 
+  // Each 16-bit result lane leaves beside its tile, so the lanes span the
+  // east edge. Every lane has its own copy of the output valid and takes its
+  // select from that copy and m_res_tready, so that the port drives eight
+  // small selects beside their lanes rather than one select along the whole
+  // edge. The copies equal res_out_valid_q (same reset, same next value);
+  // keep stops synthesis from merging them. The two marks go with the
+  // control registers on out_free.
+  wire [7:0] lane_free;
+
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : g_lane
+      reg lane_valid_q;
+
+      assign lane_free[e] = ~lane_valid_q | m_res_tready;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n)
+          lane_valid_q <= 1'b0;
+        else
+          lane_valid_q <= lane_free[e] ? out_fill : lane_valid_q;
+      end
+
+      always @(posedge clk) begin
+        res_out_q[16*e +: 16] <= lane_free[e] ? out_filled[16*e +: 16] : res_out_q[16*e +: 16];
+      end
+    end
+  endgenerate
+
   always @(posedge clk) begin
-    res_out_q <= out_free ? out_filled : res_out_q;
+    res_out_q[ENTRY_W-1:128] <= out_free ? out_filled[ENTRY_W-1:128] : res_out_q[ENTRY_W-1:128];
   end
 
   // The pipeline may advance while no beat waits behind the output register.

@@ -165,12 +165,88 @@ foreach gate $gates {
 
 # FREE REGISTERS
 # The scan pipeline registers lie in bands between the south pins and the tiles, away from the other free registers
-# of their regions, so they take a tree of their own from the feeder tap. On the feeder and tile trees they were up
-# to 134 ps early at SS and 67 ps late at FF.
+# of their regions, so they take trees of their own from the feeder tap. On the feeder and tile trees they were up
+# to 134 ps early at SS and 67 ps late at FF. On one tree for all bands (run top-route-4, and again in top-route-5
+# before this split) the bands nearest the south edge were 43 ps late at SS and 62 ps at FF while those beside the
+# tiles were 29 ps early, since the tree builder does not balance wire against wire across 200 um: so each group of
+# bands, split where the registers leave 40 um of height free, has its own tree from a root at its centre, and the
+# padding after the tree sets each group's latency on its own.
+proc core_y {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  return [expr {(([$box yMin] + [$box yMax]) / 2.0 - [[$block getCoreArea] yMin]) / [$block getDbUnitsPerMicron]}]
+}
+set nodes {}
+if {[dict exists $free scan]} {
+  set scan [lsort -real -index 0 [lmap iterm [dict get $free scan] {
+    list [core_y [$iterm getInst]] [core_x [$iterm getInst]] $iterm
+  }]]
+  dict unset free scan
+  set group {}
+  set groups {}
+  foreach entry $scan {
+    if {[llength $group] && [lindex $entry 0] - [lindex $group end 0] > 40.0} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+  }
+  lappend groups $group
+  set index 0
+  foreach group $groups {
+    set ys [lmap entry $group {lindex $entry 0}]
+    set xs [lmap entry $group {lindex $entry 1}]
+    set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict set free scan$index [lmap entry $group {lindex $entry 2}]
+    dict set nodes scan$index $centre
+    utl::info FLW 937 [format "clock_trunk: scan group %d, %d registers, y %.1f to %.1f um, root at (%.1f, %.1f)" \
+      $index [llength $group] [lindex $ys 0] [lindex $ys end] {*}$centre]
+    incr index
+  }
+}
+# A group's root lies up to 280 um from the feeder node. On one wire that far, about 140 ps of the branch's delay
+# was wire, which does not speed up at FF as the cells do, so the groups came out 26 to 78 ps late at FF while within
+# 26 ps at SS. Repeaters every 50 um along the way, south then east, keep the wire's share as small as on the other
+# branches. Their nets take the trunk's rule.
+set ::repeater_nets {}
+proc add_repeaters {name master feed from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {int(ceil($length / 50.0)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= abs($y1 - $y0)} {
+      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+    } else {
+      set rest [expr {$along - abs($y1 - $y0)}]
+      set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+    }
+    set feed [add_buffer ${name}_$index $master $feed $point]
+    lappend ::repeater_nets $feed
+  }
+  return $feed
+}
+
+# The groups' roots hang on a tap of their own beside the feeder tap, on the feeder node of the trunk, so that their
+# long wires load neither the feeder's gates nor its free tree.
+if {[dict size $nodes]} {
+  set feeder_node [lindex $::clock_regions [expr {[lsearch -exact $::clock_regions feeder] + 2}]]
+  dict set taps scan [add_buffer clk_tap_scan $tap_master [lindex $trunk_nets [expr {[lsearch -exact \
+    [dict keys $taps] feeder]}]] $feeder_node]
+}
 dict for {name pins} $free {
-  set tap [expr {$name eq "scan" ? "feeder" : $name}]
-  set node [lindex $::clock_regions [expr {[lsearch -exact $::clock_regions $tap] + 2}]]
-  set net [add_buffer clk_free_$name $tap_master [dict get $taps $tap] $node]
+  set tap [expr {[string match scan* $name] ? "scan" : $name}]
+  if {[dict exists $nodes $name]} {
+    set node [dict get $nodes $name]
+  } else {
+    set node [lindex $::clock_regions [expr {[lsearch -exact $::clock_regions $tap] + 2}]]
+  }
+  set feed [dict get $taps $tap]
+  if {[dict exists $nodes $name]} {
+    set feed [add_repeaters clk_scan_$name $tap_master $feed $feeder_node $node]
+  }
+  set net [add_buffer clk_free_$name $tap_master $feed $node]
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $net
@@ -244,7 +320,7 @@ utl::info FLW 933 "clock_trunk: [llength $tiles] tile clock pins on the spine fr
 # The trunk and tap nets get twice the width and spacing of the clock layers. The spines keep the default rule, since
 # they run in the pin channels beside the macros.
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-foreach net [concat $trunk_nets [dict values $taps]] {
+foreach net [concat $trunk_nets [dict values $taps] $::repeater_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 detailed_placement

@@ -86,6 +86,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
+
 # FINISH
 # M8 and M9 have no resistance in the platform, which stops the final report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layers.tcl

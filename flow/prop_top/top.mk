@@ -90,12 +90,15 @@ $(TOP)/cts.done: $(TOP)/cts.sha256
 	grep -E "FLW-092[0-2]" $(TOP)/logs/asap7/prop_top/base/4_1_cts.log
 	touch $@
 
-# Global routing leaves 70 to 100 overflows of one or two tracks where the model SRAMs' read data meets their pins
-# (x 12 to 19 um, y 300 to 400 um) after 30 extra iterations, so its first pass stops after 20 and lets them stand.
-# The incremental route after the stage's repair still stops on them (GRT-0232, run top-route-4).
+# With the platform's layer adjustments, global routing left 70 to 100 overflows of one or two tracks where the model
+# SRAMs' read data meets their pins (x 12 to 19 um, y 300 to 400 um), and the incremental route after the stage's
+# repair stopped on them (GRT-0232, run top-route-4). grt_layers.tcl gives M6 and M7 more of their capacity. The first
+# pass still reports and lets overflows stand, so that the congestion report is written; the incremental routes after
+# the stage's repairs allow none and stop the stage (GRT-0232).
 TOP_GRT_SETTINGS := GLOBAL_ROUTE_ARGS='-congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion'
 $(TOP)/grt.sha256: $(TOP)/cts.done FORCE
-	echo "$(TOP_SETTINGS) $(TOP_GRT_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/4_cts.odb $(TOP_INPUTS)
+	echo "$(TOP_SETTINGS) $(TOP_GRT_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/4_cts.odb $(TOP_INPUTS) \
+		$(TOP_ROOT)/flow/prop_top/grt_layers.tcl
 
 $(TOP)/grt.done: $(TOP)/grt.sha256
 	$(TOP_ORFS) $(TOP_GRT_SETTINGS) do-5_1_grt
