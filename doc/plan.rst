@@ -812,6 +812,17 @@ Clocks and scan
   northern half, so each tree stays short. Left whole, the tree builder
   clones such a gate by itself and leaves the clone's registers with no
   tree (seen on ``u_mdl_fill``'s gate in the first trunk trial).
+- The scan pipeline registers lie in bands between the south pins and
+  the tiles, away from the other registers of their regions. They form
+  groups by height, split where 40 um of height holds none of them (three
+  groups), and each group has its own tree from a root at its centre. The
+  roots hang on a tap of their own at the feeder node, through repeaters
+  every 50 um, so that wire is no larger a share of their delay than on
+  the other branches and the groups stay near the mean at FF as at SS.
+  On one tree for all bands, the southern bands came out 43 ps late at SS
+  and up to 62 ps at FF while those beside the tiles were 29 ps early;
+  without the repeaters, the groups were within 26 ps at SS but up to
+  78 ps late at FF (run top-route-5, after the tree).
 - The SRAM clock pins hang on a binary spine of buffers for each SRAM
   column, split by height with at most two pins on a leaf buffer, from the
   trunk at the model or mux node. The tile clock pins hang on a spine of
