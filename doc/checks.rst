@@ -175,6 +175,17 @@ run tile-route-1 and the top of run top-route-3, the tile's own drop plus
 the own check's worst drop at the tile parts is 1.06% on VDD and 0.99% on
 VSS, against the specification's 2%.
 
+signoff 1.6d behaves the same once the tile's power is given to it. It
+no longer takes that power by itself: without an entry for ``prop_tile``
+under ``[power] macro_mw`` it sets each tile's power to 0 (``u_tile0``
+to ``u_tile7`` at 0.0 W in ``ir/VDD.tcl``), and on the final top of
+top-route-3 with the current bump map its worst drop was then 1.22% on
+VDD and 1.13% on VSS, both at top cells, with none of the tiles' 148 mW
+in the grid. With the entry (18.47 mW, now in signoff/prop_top.toml) the
+same database reads 1.92% on VDD at ``u_tile7`` and 2.23% on VSS at
+``u_tile0``, at the tile nodes as before. The entry stays, since a grid
+without the tiles' current is not the design's.
+
 ``ir_top.tcl`` cuts each tile, in a scratch copy of the final database,
 into 32 parts (8 columns, 4 rows), each a block with the pieces of the
 tile's supply pins over it and a 32nd of the tile's power, and solves

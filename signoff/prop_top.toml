@@ -8,6 +8,11 @@ patience = 4
 tile_views = "build/flow/prop_tile/views"
 stage = "eco"
 
+# The tile's power on the workload, from the tile's own sign-off (run tile-route-1). Without it, signoff 1.6d gives
+# the tiles no current in the top's drop analysis.
+[power]
+macro_mw.prop_tile = 18.47
+
 [files]
 synth = "build/top_flow/results/asap7/prop_top/base/1_2_yosys.v"
 odb = "build/top_flow/results/asap7/prop_top/$stage/6_final.odb"
