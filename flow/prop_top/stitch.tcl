@@ -184,3 +184,29 @@ if {$moved != 128} {
   error "stitch: $moved scan pipeline registers found, 128 expected"
 }
 utl::info FLW 907 "scan: $moved tile chain registers placed between their pins"
+
+# TIES LEFT WITHOUT A LOAD
+# Until the chains are stitched, SI is tied low, and the floorplan's tie repair gives every SI pin a tie cell of its
+# own. Stitching takes SI off its tie, so each of those cells is left driving nothing: 4,966 of them stood in the top
+# after the tree of run top-route-5 (counted by master, with taps and fill left out), a seventh of its cells. A tie
+# cell whose net has no other pin goes, with its net.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loads 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend nets $net
+    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  }
+  if {$loads > 0} continue
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  incr removed
+}
+utl::info FLW 908 "scan: $removed tie cells without a load removed"
