@@ -128,6 +128,69 @@ proc branch_latency {branch} {
   }
 }
 
+# FAR LEAVES
+# In sparse regions (east strip, scan bands) the tree builder stops splitting at 15 sinks a region and leaves leaf
+# nets whose registers lie up to 117 um from their buffer; global route's parasitics then put up to 169 ps of wire
+# on one clock pin (run top-route-5). The registers of a leaf net farther than 25 um from its buffer are grouped
+# into boxes 20 um across, and each group gets a buffer of its own at its centre, on the same leaf net.
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] dx dy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > 25 * $dbu} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] x0 y0
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry x y
+      if {abs($x - $x0) <= 20 * $dbu && abs($y - $y0) <= 20 * $dbu} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set xs [lmap entry $group {lindex $entry 0}]
+    set ys [lmap entry $group {lindex $entry 1}]
+    set leaf [odb::dbNet_create $block clk_leaf_net_$split]
+    $leaf setSigType CLOCK
+    set buffer [odb::dbInst_create $block $leaf_master clk_leaf_$split]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach entry $group {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 938 "cts: $split leaf buffers for registers more than 25 um from their leaf buffer"
+
 # PADDING
 # Every branch is delayed to the latest one by buffers ahead of its input pin. The target is fixed by the first
 # measurement. A buffer adds about 15 ps at first, and later rounds take each branch's own step from what its last
