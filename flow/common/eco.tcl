@@ -1,7 +1,8 @@
 # Repair of a routed block, timed with sign-off's parasitics. With nothing to repair the database is written as it
-# was read. ECO_CLOCK_TCL may name a script of clock edits, sourced before the repair; ECO_SETUP_MARGIN (ps) and
-# ECO_SLEW_MARGIN (percent) leave room for the reroute, which the repair cannot see. The tile leaves all three unset,
-# and the top sets the two margins.
+# was read. ECO_CLOCK_TCL may name a script of clock edits, sourced before the first repair; ECO_SETUP_MARGIN (ps)
+# and ECO_SLEW_MARGIN (percent) leave room for the reroute, which the repair cannot see. The tile leaves all three
+# unset, and the top sets the two margins. Each round ends in extraction and timing, and another round follows while
+# failures remain, up to ECO_ROUNDS (default 1).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -22,103 +23,35 @@ proc eco_failures {hold_margin} {
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
 }
+proc eco_count {failures} {
+  set total 0
+  foreach {kind count} $failures {
+    incr total $count
+  }
+  return $total
+}
 proc eco_summary {when failures} {
   utl::info FLW 910 [format "eco: %s, %s; worst setup %.1f ps, hold %.1f ps" $when \
     [join [lmap {kind count} $failures { list $kind $count }] {, }] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-set before [eco_failures $hold_margin]
-eco_summary before $before
+set failures [eco_failures $hold_margin]
+eco_summary before $failures
 set clock_edits [expr {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""}]
 
-set failing 0
-foreach {kind count} $before {
-  incr failing $count
-}
-if {!$failing && !$clock_edits} {
+if {![eco_count $failures] && !$clock_edits} {
   utl::info FLW 911 "eco: nothing to repair, the routed database is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 }
 
-# REPAIR
-# Cells that were there before keep their places: they are LOCKED around legalization, so only new and resized
-# cells move. A net whose pins changed, or which reaches a cell that moved, loses its wires and is routed again.
+# REPAIR SETTINGS
 set block [ord::get_db_block]
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
   return [lsort [concat $pins [lmap term [$net getBTerms] { $term getName }]]]
 }
-set old {}
-foreach inst [$block getInsts] {
-  dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set wiring {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set wiring [$net getName] [net_pins $net]
-  }
-}
-
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
-if {$clock_edits} {
-  source $::env(ECO_CLOCK_TCL)
-}
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin [expr {$hold_margin + 2}]
-
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old $name] && [lindex [dict get $old $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old $name]} {
-    lassign [dict get $old $name] master location status
-    $inst setPlacementStatus $status
-    if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
-      lappend moved $inst
-    }
-  } else {
-    lappend moved $inst
-  }
-}
-
-set nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set name [$net getName]
-  if {![dict exists $wiring $name] || [dict get $wiring $name] ne [net_pins $net]} {
-    dict set nets $name $net
-  }
-}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 912 "eco: [llength $moved] cells added, resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental
 
 # Detailed routing of an ECO can stop with DRT-1231 (a pin without access point) on a net that was not touched.
 # The nets that the message names lose their wires too, and routing runs again, at most three times.
@@ -138,30 +71,141 @@ proc eco_named_nets {block message} {
   }
   return $named
 }
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
+
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+
+# The platform's rules hold one process corner, so a single extraction is read at slow and at fast, and only the
+# libraries tell the corners apart. Sign-off's SS and FF files are that same extraction.
+define_process_corner -ext_model_index 0 X
+set extracted $::env(OBJECTS_DIR)/6_0_eco.spef
+
+# REPAIR ROUNDS
+# The rounds run at the top level rather than in a proc, so that ECO_CLOCK_TCL is sourced in global scope as before.
+for {set round 1} {$round <= $rounds} {incr round} {
+  set start [clock seconds]
+
+  # Cells that were there before keep their places: they are LOCKED around legalization, so only new and resized
+  # cells move. A net whose pins changed, or which reaches a cell that moved, loses its wires and is routed again.
+  set old {}
+  foreach inst [$block getInsts] {
+    dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-  if {$attempt > 3 || ![string match "*DRT-1231*" $message]} {
-    error $message
+  set wiring {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set wiring [$net getName] [net_pins $net]
+    }
   }
-  set named [eco_named_nets $block $message]
-  if {![dict size $named]} {
-    error "eco: DRT-1231 names no net of the design: $message"
-  }
-  utl::warn FLW 913 "eco: DRT-1231 on [join [dict keys $named] {, }]; their wires go too, routing again"
+
+  remove_fillers
   global_route -start_incremental
-  dict for {name net} $named {
+  if {$round == 1 && $clock_edits} {
+    source $::env(ECO_CLOCK_TCL)
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin [expr {$hold_margin + 2}]
+
+  # LEGALIZATION
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old $name] && [lindex [dict get $old $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old $name]} {
+      lassign [dict get $old $name] master location status
+      $inst setPlacementStatus $status
+      if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
+        lappend moved $inst
+      }
+    } else {
+      lappend moved $inst
+    }
+  }
+
+  # NETS TO ROUTE AGAIN
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {![dict exists $wiring $name] || [dict get $wiring $name] ne [net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  utl::info FLW 912 "eco: round $round, [llength $moved] cells added, resized or moved, [dict size $nets] nets to route again"
   global_route -end_incremental
+
+  # DETAILED ROUTING
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    if {$attempt > 3 || ![string match "*DRT-1231*" $message]} {
+      error $message
+    }
+    set named [eco_named_nets $block $message]
+    if {![dict size $named]} {
+      error "eco: DRT-1231 names no net of the design: $message"
+    }
+    utl::warn FLW 913 "eco: DRT-1231 on [join [dict keys $named] {, }]; their wires go too, routing again"
+    global_route -start_incremental
+    dict for {name net} $named {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+
+  # EXTRACTION AND TIMING
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $extracted
+  read_spef -corner slow $extracted
+  read_spef -corner fast $extracted
+  set previous [eco_count $failures]
+  set failures [eco_failures $hold_margin]
+  eco_summary "round $round, extracted" $failures
+  utl::info FLW 914 "eco: round $round took [expr {[clock seconds] - $start}] s"
+
+  if {![eco_count $failures]} break
+  if {[eco_count $failures] >= $previous} {
+    utl::warn FLW 915 "eco: round $round did not reduce the failures ($previous to [eco_count $failures]),\
+      not converging, so no further round runs"
+    break
+  }
 }
+
+# FILL AND OUTPUT
+# The extracted RC network is dropped from the database, which is written without parasitics as ORFS writes its
+# own. The timing of the last round stands, because fill changes no signal net.
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-estimate_parasitics -global_routing
-eco_summary "after, by global-route estimate" [eco_failures $hold_margin]
+foreach net [$block getNets] {
+  $net destroyParasitics
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_summary "written after round [expr {min($round, $rounds)}], extracted" [eco_failures $hold_margin]

@@ -149,7 +149,7 @@ TOP_ECO_ORFS := $(TOP_FILL_ORFS) $(TOP_GDS) FLOW_VARIANT=eco
 TOP_ROUTED_SIGNOFF := $(TOP)/signoff_routed
 # The repair leaves margins for its own reroute, which it cannot see: in top-route-3 the reroute undid slew and setup
 # fixes made without them.
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=3
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=3 ECO_ROUNDS=3
 $(TOP)/eco.sha256: $(TOP)/final.done FORCE
 	echo "$(TOP_SETTINGS) $(TOP_FILL) $(TOP_GDS) $(TOP_ECO_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/6_final.odb \
 		$(TOP_INPUTS) $(TOP_ROOT)/flow/common/eco.tcl $(TOP_FINAL_SCRIPTS)
