@@ -207,3 +207,17 @@ Each row names the commit whose files made it.
      - not routed
      - 2,628 hold buffers after the tree
      - `top clock tree <prop_top/clock_tree.rst>`_
+   * - top-route-5 trials
+     - prop_top with the result lanes' own selects, M6 and M7 at a tenth
+       of global-route adjustment, the scan pipeline bands on three trees
+       (first without, then with repeaters), unloaded tie cells removed
+     - bb7f97c to d9ea95e
+     - global route (first tree), clock tree (trials)
+     - -38.4 (func, global route of the first tree, scan pipeline
+       register behind 169 ps of leaf wire)
+     - -180.8 (same)
+     - not read
+     - 0 after the first pass (71 in top-route-4)
+     - not routed
+     - 33,809 cells after the tree (38,944 in top-route-4)
+     - `top closure run <prop_top/closure.rst>`_
