@@ -108,10 +108,11 @@ $(TOP)/grt.done: $(TOP)/grt.sha256
 # Detailed routing may take up to 8 threads when the machine is idle: make top-route TOP_ROUTE_CORES=8.
 TOP_ROUTE_CORES ?= 4
 $(TOP)/route.sha256: $(TOP)/grt.done FORCE
-	echo "$(TOP_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/5_1_grt.odb $(TOP_INPUTS)
+	echo "$(TOP_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/5_1_grt.odb $(TOP_INPUTS) \
+		$(TOP_ROOT)/flow/prop_top/route_ndr.tcl
 
 $(TOP)/route.done: $(TOP)/route.sha256
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(TOP_ROOT)/flow/prop_top/route_ndr.tcl do-5_2_route
 	touch $@
 
 # FILL
