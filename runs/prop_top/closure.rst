@@ -103,3 +103,53 @@ The hold buffers stay far above the 1,000 that the closure aimed at. Most
 of the hold endpoints are the input-port registers and the short paths
 between branches, with 5% OCV on the clock paths below the taps, as in
 top-route-4 (top clock tree record).
+
+Global route
+------------
+
+With M6 and M7 at a tenth, the first pass of global routing ended with no
+overflow (M6 at 14.0% of its capacity, M7 at 9.1%), and the stage took
+24 minutes against 94 minutes to its failure in top-route-4::
+
+    Total         19897540       2682471           13.48%             0 /  0 /  0
+
+The stage's repair inserted 500 hold buffers. Timed again in functional
+mode with global route's parasitics (own probe), the worst setup path is
+-2.8 ps at SS, a scan pipeline register into the next one
+(``scan_pipe_in_tile_q[21]``), and it is the only failing endpoint. The
+flow's own repair log reads -64.2 ps on 81 endpoints, because the flow
+leaves ``scan_en`` free and so also times the shift paths through SI at
+the functional period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - worst setup, func SS (own probe)
+     - failing endpoints
+     - hold buffers in the stage
+   * - first tree (far leaves unbuffered)
+     - -38.4 ps
+     - 16
+     - 285
+   * - adopted tree (far leaves buffered)
+     - -2.8 ps
+     - 1
+     - 500
+
+Detailed route
+--------------
+
+The first detailed route, on eight threads, reached 48 violations after
+15 iterations and then stayed between 48 and 59. Every one of them lay
+on a trunk, tap or scan repeater net, as M4 and M5 rectangle-only
+violations at the double-width rule of those nets (report after
+iteration 15)::
+
+    15 Rect Only  srcs: net:clk_tap_west
+     9 Rect Only  srcs: net:clk_trunk_mux
+
+The router was stopped 100 minutes in. The route stage now gives those
+nets the default width with twice the spacing before routing
+(``route_ndr.tcl``), as the stock tree's root nets had in top-route-3,
+and routes again from the same global route.
