@@ -10,6 +10,7 @@ prop_tile,period_ns,1
 prop_tile,power_mw,18.4684
 prop_tile,setup_slack_ns,0.010848
 prop_tile,synth_cells,26584
+prop_tile,tile_aspect,2
 prop_tile,timed_endpoints,18880
 prop_tile,wire_length_um,132930
 prop_top,bench_plane_cycles,160
