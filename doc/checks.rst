@@ -173,7 +173,9 @@ tile's run; at the top the figure that counts is where the tile's pins
 meet the top's grid. The two add through the hierarchy: on the tile of
 run tile-route-1 and the top of run top-route-3, the tile's own drop plus
 the own check's worst drop at the tile parts is 1.06% on VDD and 0.99% on
-VSS, against the specification's 2%.
+VSS, against the specification's 2%. On the routed top of run
+top-route-5 (before its ECO) the same sum is 0.68% + 0.39% = 1.07% on VDD
+and 0.62% + 0.39% = 1.01% on VSS, against 2%.
 
 signoff 1.6d behaves the same once the tile's power is given to it. It
 no longer takes that power by itself: without an entry for ``prop_tile``
@@ -183,7 +185,8 @@ top-route-3 with the current bump map its worst drop was then 1.22% on
 VDD and 1.13% on VSS, both at top cells, with none of the tiles' 148 mW
 in the grid. With the entry (18.47 mW, now in signoff/prop_top.toml) the
 same database reads 1.92% on VDD at ``u_tile7`` and 2.23% on VSS at
-``u_tile0``, at the tile nodes as before. The entry stays, since a grid
+``u_tile0``, at the tile nodes as before, and the routed top of
+top-route-5 reads 1.89% and 2.12% at the same nodes. The entry stays, since a grid
 without the tiles' current is not the design's.
 
 ``ir_top.tcl`` cuts each tile, in a scratch copy of the final database,

@@ -178,8 +178,10 @@ sections.
        lane its own copy of the output valid and so its own select beside
        its pins (specification, Advance and result back-pressure). After
        the tree of run top-route-5 the worst path from ``m_res_tready``
-       meets setup by 42.2 ps at SS (placement parasitics); the routed
-       figure is in the run's record.
+       meets setup by 42.2 ps at SS (placement parasitics), and routed,
+       before the ECO, by 12.4 ps at SS (sign-off at stage base, into
+       ``res_out_q[18]``, whose branch the routed tree clocks 69 ps before
+       the mean).
      - top bench (all runs, ``skid`` among them), coverage and mutants on
        the changed RTL; run top-route-5 after the tree
    * - D5

@@ -221,3 +221,20 @@ Each row names the commit whose files made it.
      - not routed
      - 33,809 cells after the tree (38,944 in top-route-4)
      - `top closure run <prop_top/closure.rst>`_
+   * - top-route-5
+     - prop_top as top-route-5 trials with the far-leaf buffers, the
+       trunk and tap nets routed at default width and twice the spacing;
+       rebuilt from an empty build directory on a new machine, the tile
+       with it (same final database)
+     - 924cf0c
+     - detailed route without violation (ten iterations, 82 minutes on
+       eight threads), fill, GDS; sign-off at stage base without drc,
+       lvs and the benches; ECO stopped at its first repair (2,771 hold
+       buffers, over the cell limit)
+     - -30.2 (sign-off, SS, before the ECO)
+     - -43.3 (sign-off, 2 endpoints)
+     - -66.9 (sign-off, SS; 813 input-port endpoints)
+     - 0
+     - 0 after detailed route; sign-off routing passes
+     - 34,558 cells, 4,819 um2 (own count and sign-off, routed)
+     - `top closure run <prop_top/closure.rst>`_

@@ -153,3 +153,167 @@ The router was stopped 100 minutes in. The route stage now gives those
 nets the default width with twice the spacing before routing
 (``route_ndr.tcl``), as the stock tree's root nets had in top-route-3,
 and routes again from the same global route.
+
+The second detailed route ran on a new machine, after the whole design
+had been rebuilt from an empty build directory: the tile's final
+database came out with the same sha256 as the one its committed
+abstracts name, and the top repeated the figures above (register mean
+517.3 ps at SS, 2,177 cells from the repair after the tree, 500 hold
+buffers in global route, no overflow). With the rule of ``route_ndr.tcl``
+on 24 nets::
+
+    [INFO FLW-0941] route_ndr: 24 trunk and tap nets at the default width with twice the spacing
+
+it reached no violation after ten iterations, in 82 minutes on eight
+threads with 31.4 GB at its peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - violations
+     - 18,910
+     - 4,948
+     - 4,157
+     - 273
+     - 45
+     - 44
+     - 44
+     - 1
+     - 1
+     - 0
+   * - minutes
+     - 30
+     - 33
+     - 7
+     - 4
+     - 1
+     - 1
+     - 1
+     - 3
+     - 0
+     - 1
+
+
+Routed top before the ECO
+-------------------------
+
+The fill and final stages followed (11 minutes). Sign-off then ran on
+the routed database before the ECO (``-D stage=base``), with every
+layout check except ``drc`` and ``lvs`` and without the bench checks, in
+23 minutes on four cores. It passes ``size``, ``equiv``, ``structure``,
+``crossings``, ``placement``, ``macros``, ``grid``, ``routing``,
+``power``, ``corners``, ``parasitics``, ``sdc``, ``constrained``,
+``exceptions`` and ``levels``; ``goals`` reports an error because the
+bench that measures ``bench_plane_cycles`` was not part of the run. The
+rest is open::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 196 pins over; worst _19632_/A1 0.4464 ns (at most 0.32)
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/SS: -0.030203 ns (at least 0), scan_pipe_in_q[26]$_DFF_P_/QN to scan_pipe_in_tile_q[26]$_DFF_P_/D; 2 of 18105 endpoints miss
+            fail hold/func/SS: -0.066918 ns (at least 0), s_wf_tdata[219] to u_wf_fill.in_data_q[219]$_DFF_P_/D; 813 of 18099 endpoints miss
+            fail hold/func/FF: -0.033253 ns (at least 0), s_mdl_tdata[176] to u_mdl_fill.in_data_q[176]$_DFF_P_/D; 805 of 18099 endpoints miss
+    OPEN  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.069321 ns (at most 0.05), u_result.res_out_q[19]$_DFFE_PP_/CLK at 0.3999, mean 0.4692; 55 of 1120 port registers over
+            fail slew/func/TT: 73.395 ps (at most 60), scan_pipe_out_tile_q[4]$_DFF_P_/CLK; 9 of 5093 pins over
+            fail port_skew/func/FF/clk: 0.055012 ns (at most 0.05), scan_pipe_in_q[26]$_DFF_P_/CLK at 0.3486, mean 0.2935; 9 of 1120 port registers over
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 1.8936 % (at most 1.6), 13.3 mV at u_tile7 (280.962, 527.793)
+            fail drop/VSS: 2.116 % (at most 1.6), 14.8 mV at u_tile0 (280.962, 41.649)
+
+.. list-table:: Sign-off before the ECO, against the last full sign-off
+   :header-rows: 1
+
+   * - figure
+     - top-route-3 after its ECO
+     - top-route-5 routed, before its ECO
+   * - setup, func SS
+     - -26.3 ps, 2 endpoints
+     - -30.2 ps, 2 endpoints
+   * - hold, worst of SS, TT and FF
+     - passes
+     - -66.9 ps at SS, 813 endpoints
+   * - slew over 0.32 ns at SS
+     - 71 pins
+     - 196 pins
+   * - port skew at SS, TT, FF (limit 50 ps)
+     - 181.8, 164.3, 154.7 ps
+     - 69.3, 55.5, 55.0 ps
+   * - clock pins over 60 ps at TT
+     - 19 (248 ps)
+     - 9 (73.4 ps)
+   * - drop over the whole top, VDD and VSS
+     - 1.92%, 2.23%
+     - 1.89%, 2.12%
+   * - standard cells (own count without taps, fill, decap)
+     - 40,917
+     - 34,558
+   * - ``m_res_tready`` into ``res_out_q``, setup at SS
+     - not read
+     - +12.4 ps
+
+Setup and slew were to be the ECO's work; the ECO of top-route-3 had
+taken slew from several hundred pins to 71. Hold, port skew and the
+drop are the findings of this run.
+
+Hold at the input ports
+    All 813 hold misses at SS run from a stream input port into its
+    input register: 426 into ``u_mdl_fill.in_data_q``, 251 into
+    ``u_wf_fill.in_data_q``, 125 into ``u_prv_fill.in_data_q``, 8 from
+    ``scan_in`` and the three ``tvalid`` registers. Their budget counts
+    from the reference register at the mean (469.2 ps at SS), and 5% OCV
+    falls on both whole clock paths, with no common path credited. The
+    specification gives those branches a lead of 20 ps for this (design
+    review D5). Routed, they have none: the 1,083 input registers have a
+    mean of 472.6 ps against 468.6 ps over all registers, and the worst,
+    ``u_wf_fill.in_data_q[219]``, is clocked 43 ps after the reference
+    (own script ``port_clocks.tcl``, sign-off parasitics). The ECO's
+    first repair on these parasitics inserted 2,771 hold buffers, which
+    would take the top from 34,558 cells past its limit of 36,000, so
+    the ECO was stopped before its reroute.
+
+Port skew
+    After the tree, on placement parasitics, every port register lay
+    within 29.0 ps of a mean of 517.3 ps at SS. Routed, the mean is
+    469.2 ps, and the result registers are clocked early
+    (``res_out_q[19]`` at 399.9 ps, the 169 output registers at a mean of
+    433.2 ps), while ``scan_pipe_in_q[26]`` is 55 ps late at TT and FF.
+    The routed tree is faster than its estimate, and not by the same
+    share in each branch, so the padding that ``cts_repair.tcl`` sized on
+    estimated clock wires no longer balances the branches.
+
+Drop
+    Both sign-off figures are again at a tile's single current node (the
+    ``tool:`` row of signoff/pending). Over the top's own cells sign-off's
+    analysis reads 7.6 mV on VDD (1.09%, ``clk_pad_279`` at x 48 um,
+    y 168 um) and 13.7 mV on VSS (1.95%), the latter on one row only:
+    row 1,247 at y 338.04 um, from x 66.5 to 69.9 um, against the plane
+    SRAM's edge, while no other 50 um square of the top reads more than
+    8.7 mV (1.24%). That row segment's VSS rail lacks a near connection
+    to the straps; the edge bump columns themselves did what they were
+    for (the west edge's VSS miss of top-route-3 is gone).
+
+Own checks on the routed database before the ECO (``make -k checks``
+with the base database): SLVT 11.6% (pass), utilization 50.1% at the
+floorplan and 50.5% routed (pass), port-register clocks within 68.7 ps
+at SS and 55.3 ps at FF against 30 ps (fail), flat timing fails in
+``func`` at SS (setup -30.2 ps, hold -95.1 ps) and FF (hold -46.0 ps)
+and in ``shift`` at SS (hold -2.1 ps) and FF (hold -14.3 ps), all of
+them on the same input-port and pipeline paths; hold inside a tile on
+the top's tree is +7.0 ps at FF, as in the tile alone. The drop check
+with the tiles spread (``ir_top.tcl``, on sign-off's power report of
+this run) gives 1.09% on VDD and 1.95% on VSS over the top's cells and
+SRAMs (VSS fails, on the same row segment) and 0.68% and 0.62% at the
+tiles; with the tile's own 0.39%, the hierarchy reaches 1.07% and 1.01%
+against 2%.

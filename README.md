@@ -9,33 +9,33 @@ and feeders, the sequencer, four AXI4-Stream interfaces and an AHB-Lite
 register block. The target is ASAP7 at 1.0 GHz, with one result plane every
 160 cycles.
 
-**Status: not signed off.** `prop_tile` gives SIGNOFF PASS, rebuilt from
-an empty build directory with the same figures as run tile-route-1
-(recorded in runs/signoff.csv). The last full `signoff` run of `prop_top`
-(run top-route-3, flow files of commit 61e61f7, RTL of 1b3f144) gives
-SIGNOFF FAIL (runs/prop_top/signoff.rst): setup -26.3 ps at SS on a
-rotation-mux select line, 71 slew misses, port skew of 181.8 ps against
-50 ps, clock slew at the scan pipeline registers, and a VSS drop of 2.23%
-against 1.6%. Sign-off's VDD drop figure at the tiles is a `tool:` row
-(the tile's current at one node), with the own check passing.
+**Status: not signed off.** `prop_tile` gives SIGNOFF PASS. It was
+rebuilt from an empty build directory on a new machine at commit 924cf0c,
+and its final database came out byte for byte as the one its committed
+abstracts name, with the same sign-off figures as run tile-route-1
+(runs/signoff.csv).
 
-Since then the top's RTL was changed after freeze, with the reasons in
-the specification: the mux selects are copied per 32-bit slice, and the
-result output register holds by a load enable instead of a clock gate
-that took its enable from a port (commit 2d6319d). The stock clock tree
-was replaced by our own trunk with a tap per region (commits 209c211 to
-d7f45fe), and the bump map got a pad column of the missing rail on each
-edge. That design (run top-route-4) has been taken through the clock tree,
-and its global route failed on congestion in the channel beside the model
-SRAMs' pins (GRT-0232), which the floorplan must relieve next. After the
-tree its branches lie within 16.4 ps,
-the register mean at SS is 514 ps (593 ps before), every port register
-is within 50 ps of the mean at SS, and the hold buffers after the tree
-are 2,611 (3,118 before). Detailed routing, the ECO, sign-off and the own
-checks have not run on it, so the top's sign-off figures below are
-still those of top-route-3. Each open item is listed in signoff/pending.
+`prop_top` is not signed off. Its current design (run top-route-5: the
+RTL changed after freeze, the designed clock trunk with a tap per region,
+the edge bump columns; flow files of commit 924cf0c) is routed without a
+DRC violation. Sign-off on that routed database before its ECO (stage
+base, every layout check but drc and lvs; runs/prop_top/closure.rst)
+passes size, equivalence, structure, crossings, grid, routing, power,
+corners, parasitics and the constraint checks, and leaves open: setup
+-30.2 ps at SS on two scan pipeline endpoints, hold -66.9 ps at SS on
+813 stream input-port endpoints, 196 slew misses, port skew of 69.3 ps
+at SS against 50 ps, clock slew of 73.4 ps at nine scan pipeline
+registers, and the drop (1.89% VDD and 2.12% VSS, both at a tile's
+single current node, a `tool:` row; over the top's own cells 1.09% and
+1.95%, the VSS figure on one row segment). The routed tree runs 48 ps
+faster than the estimate its branches were balanced on, so the input
+branches lost their hold lead and the result branch is early; the ECO's
+hold repair would then need 2,771 buffers, more than the cell limit
+leaves, so it was stopped. The last full `signoff` run of `prop_top` is
+still that of top-route-3 (RTL before the closure changes, SIGNOFF FAIL,
+runs/prop_top/signoff.rst). Each open item is listed in signoff/pending.
 
-![prop_top routed (run top-route-3 after its ECO)](runs/prop_top/routed.png)
+![prop_top routed (run top-route-5, before its ECO)](runs/prop_top/routed.png)
 
 The RTL was frozen at commit 1b3f144 (specification, opening section);
 the changes after it are listed there with the report lines that called
@@ -48,22 +48,22 @@ with its commit. Placement and global-route figures use estimated wires.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same figures |
-| compute clock, top | 1.0 GHz at SS with OCV | setup -26.3 ps at SS (2 endpoints), hold passes at SS and FF (sign-off); flat: setup -26.5 ps, hold +1.0 ps at FF | top-route-3 after its ECO, 61e61f7 |
+| compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same database at 924cf0c |
+| compute clock, top | 1.0 GHz at SS with OCV | routed, before the ECO (sign-off): setup -30.2 ps at SS (2 endpoints), hold -66.9 ps at SS, -33.3 ps at FF (813 and 805 input-port endpoints); flat: setup -30.2 ps at SS, hold -95.1 ps at SS and -46.0 ps at FF. Last full sign-off: setup -26.3 ps, hold passes (top-route-3 after its ECO, 61e61f7) | top-route-5, 924cf0c |
 | tile latency | fixed, at most 36 cycles | 33 cycles, equal in every instance | tile bench, top bench |
 | plane rate | 160 cycles a plane | 160 (`plane_cycles`, 16-plane workload) | top bench `workload` |
 | bit-exact results | reference model | every beat of every bench run | both benches |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI, b32f063 |
-| tile cells | about 24,000 (limit 48,000) | 26,584 after synthesis, 29,288 routed | tile-route-1 |
-| top cells | about 18,000 (limit 36,000) | 22,479 after synthesis, 40,917 final (own count without taps, fill and decap), of which 4,407 hold buffers from the tree and global route and 285 from the ECO; with the new RTL and trunk 23,412 after synthesis and 38,944 after the tree, 2,611 of them hold buffers (fail, open) | top-route-3; top-route-4, 082a0f7 |
+| tile cells | about 24,000 (limit 48,000) | 26,584 after synthesis, 29,288 routed | tile-route-1; rebuilt at 924cf0c |
+| top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 34,558 routed before the ECO (own count without taps, fill and decap; sign-off size passes), of which 2,675 hold buffers from the tree and global route; the ECO's hold repair would add 2,771 (top-route-3: 40,917 final) | top-route-5, 924cf0c |
 | tile utilization | 58% at start | 57.8% at the floorplan, 61.9% routed (own script) | tile-route-1 |
-| top utilization | 50% | 50.1% at the floorplan, 50.7% final, core 372.2 x 570.8 um (own script) | top-route-3 |
-| SLVT share | at most 28% a level | tile 4.0%, top 9.0% (own script) | tile-route-1, top-route-3 |
-| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk 182.4 ps at SS, 155.0 ps at FF (fail), hclk 6.2 ps (own script); on the designed trunk after the tree, sign-off's 50 ps window: all 1,099 within 47.9 ps at SS, 21 scan pipeline registers 55 to 65 ps late at FF (estimate, own measurement) | tile-route-1, top-route-3; top-route-4 scan band, d7f45fe |
+| top utilization | 50% | 50.1% at the floorplan, 50.5% routed, core 372.2 x 570.8 um (own script) | top-route-5, 924cf0c |
+| SLVT share | at most 28% a level | tile 4.0%, top 11.6% routed before the ECO (own script) | tile-route-1; top-route-5, 924cf0c |
+| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk 68.7 ps at SS, 55.3 ps at FF (fail; sign-off's 50 ps window: 69.3 ps at SS, 55.0 ps at FF), hclk within 15.6 ps (own script, routed before the ECO); top-route-3: 182.4 ps at SS | tile-route-1; top-route-5, 924cf0c |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top (sign-off) 1.92% VDD, 2.23% VSS with the bump feed (fail), both worst at a tile's single current node; own check with the tiles spread: VDD 1.22% (pass), VSS 1.76% (fail) over the top's cells, 0.67% and 0.64% at the tiles; with the edge pad columns on the same database, sign-off gives VSS 1.13% over the top's cells; through the hierarchy 1.06% VDD and 0.99% VSS against 2% | tile-route-1, top-route-3 |
-| routing, DRC, LVS | clean | tile clean; top clean (sign-off routing, drc, lvs) | tile-route-1, top-route-3 |
-| flat timing | both levels met together | setup -26.5 ps at SS in `func` (fail); `func` FF, `shift` SS and FF pass | top-route-3 |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top (sign-off, routed before the ECO) 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` row); own check with the tiles spread: VDD 1.09% over the top's cells (pass) and 0.68% at the tiles, VSS 1.95% over the top's cells (fail, one row segment beside a plane SRAM; elsewhere at most 1.24%) and 0.62% at the tiles; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5, 924cf0c |
+| routing, DRC, LVS | clean | tile clean; top-route-5 routed without a violation and passes sign-off's routing check, drc and lvs not yet run on it; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5, 924cf0c; top-route-3 |
+| flat timing | both levels met together | routed before the ECO: `func` setup -30.2 ps and hold -95.1 ps at SS, hold -46.0 ps at FF; `shift` hold -2.1 ps at SS, -14.3 ps at FF (fail); hold inside a tile +7.0 ps at FF | top-route-5, 924cf0c |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
 the synthesized netlist with scan flops:
@@ -126,30 +126,38 @@ Closed:
   integration notes (doc/integration.rst), which describe top-route-3;
 - the top's designed clock distribution (`clock_trunk.tcl`,
   `cts_repair.tcl`; specification, Clocks and scan;
-  runs/prop_top/clock_tree.rst) and the edge bump columns, run through
-  the tree.
+  runs/prop_top/clock_tree.rst) and the edge bump columns, run with the
+  current RTL through global route without overflow and detailed route
+  without violation (run top-route-5, runs/prop_top/closure.rst);
+- the ECO stage as rounds that reroute only the changed nets, extract
+  and time again inside the stage (`flow/common/eco.tcl`), tried on the
+  tile through one round, whose in-stage extraction equalled sign-off's.
 
 Open (signoff/pending lists each with its figure):
 
-- the top of the current RTL and clock scripts (run top-route-4) stops
-  at global routing on congestion beside the model SRAMs' pins, so it has
-  no routed database, sign-off run or own checks yet;
-- the last full sign-off (top-route-3, RTL before the closure changes)
-  fails on setup (-26.3 ps, the select line that the select copies now
-  remove), 71 slew misses, port skew (181.8 ps) and clock slew at the
-  scan pipeline registers, and the VSS drop (2.23%, 1.76% over the top's
-  own cells); sign-off's VDD figure of 1.92% is a `tool:` row (the tile's
-  current at one node), with the own check passing at 1.22%;
-- on the designed trunk, after the tree: `m_res_tready` into `res_out_q`
-  misses setup by 69.2 ps (design review D4), 21 scan pipeline registers
-  are 55 to 65 ps late at FF, hold buffers are 2,611 rather than under
-  1,000, because 5% OCV falls on everything below the short common trunk,
-  and the top holds 38,944 cells against its estimate of 36,000;
-- the ECO stage repairs once and reroutes, without extracting and timing
-  again inside the stage; a round took 56 to 99 minutes at the top;
-- our own checks that failed on the final top of top-route-3: flat setup
-  at SS (the same select path) and the port registers' clock arrivals
-  (182.4 ps from the mean at SS against 30 ps).
+- the top of the current RTL and clock scripts (run top-route-5) is
+  routed clean, but its ECO, a full sign-off run (drc, lvs and the
+  benches on the layout) and the scan shift simulation on its netlist
+  have not run; sign-off before the ECO leaves setup (-30.2 ps at SS, two
+  scan pipeline endpoints), hold at the stream input ports (-66.9 ps at
+  SS, 813 endpoints), 196 slew misses, port skew (69.3 ps at SS) and
+  clock slew (73.4 ps at nine scan pipeline registers) open;
+- the routed tree is 48 ps faster at SS than the estimate on which
+  `cts_repair.tcl` balanced its branches, so the input-port branches
+  lost their 20 ps lead and the result branch is clocked up to 69 ps
+  early; the next tree must be balanced on routed clock wires (closure
+  record);
+- hold buffers stay far above the 1,000 aimed at (2,675 in the routed
+  top; the ECO's hold repair would add 2,771 and pass the cell limit);
+- the drop: sign-off's figures at a tile's single current node are a
+  `tool:` row; over the top's own cells VSS reads 1.95% on one row
+  segment beside a plane SRAM (every other 50 um square at most 1.24%);
+- the ECO stage's rounds have run at the top only to their first repair,
+  so a top round's runtime is not measured, and a second round has not
+  run at either level;
+- our own checks on the routed top that fail: flat timing (the same
+  input-port hold and pipeline setup paths) and the port registers'
+  clock arrivals (68.7 ps from the mean at SS against 30 ps).
 
 ## Building and testing
 
@@ -176,8 +184,10 @@ Flow targets run by level and stage (`make tile-eco`, `make tile-views`,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in build/handoff,
 and `make -k signoff` rebuilds every level from a clean checkout and runs
 `signoff` and our own checks; it takes hours. Build output goes to
-`build/`. A top detailed route takes about 28 GB, so only one runs at a
-time on a 48 GB machine.
+`build/`. A top detailed route takes up to 32 GB (31.4 GB in
+top-route-5), so only one runs at a time on a 48 GB machine; the whole
+rebuild of both levels to the routed top took about three and a half
+hours on 15 cores.
 
 ## Layout of the repository
 
