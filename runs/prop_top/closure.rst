@@ -317,3 +317,88 @@ this run) gives 1.09% on VDD and 1.95% on VSS over the top's cells and
 SRAMs (VSS fails, on the same row segment) and 0.68% and 0.62% at the
 tiles; with the tile's own 0.39%, the hierarchy reaches 1.07% and 1.01%
 against 2%.
+
+Where the tree parted
+---------------------
+
+The same registers were timed at SS with the functional constraints
+twice (own probe): on the database after the tree with the estimate
+that ``cts_repair.tcl`` balances on (placement parasitics, clock wires
+at M5's resistance), and on the routed database with sign-off's
+parasitics. Mean arrival (midway between early and late) by register
+group, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - estimate after the tree
+     - routed
+     - change
+   * - all of the top's registers on ``clk`` and ``hclk``
+     - 5,093
+     - 510.1
+     - 462.4
+     - -47.7
+   * - ``u_result.res_out_q`` (output port)
+     - 130
+     - 515.6
+     - 423.6
+     - -92.0
+   * - ``u_result.g_entry`` (result buffer)
+     - 520
+     - 523.7
+     - 442.3
+     - -81.4
+   * - ``u_mux.mux_zst_q``
+     - 1,024
+     - 519.8
+     - 452.7
+     - -67.1
+   * - ``u_sweep.thr_q``
+     - 32
+     - 522.5
+     - 453.2
+     - -69.3
+   * - ``scan_pipe_in_q``
+     - 32
+     - 528.1
+     - 478.0
+     - -50.1
+   * - ``u_mdl_fill.in_data_q`` (input port)
+     - 512
+     - 504.9
+     - 477.6
+     - -27.3
+   * - ``u_wf_fill.in_data_q`` (input port)
+     - 256
+     - 504.5
+     - 485.2
+     - -19.3
+   * - ``u_prv_fill.in_data_q`` (input port)
+     - 128
+     - 498.7
+     - 480.7
+     - -18.0
+   * - ``u_seq.sram_zst_select_q``
+     - 320
+     - 516.1
+     - 506.5
+     - -9.6
+   * - ``u_plane_ctl.g_macro``
+     - 80
+     - 511.2
+     - 503.1
+     - -8.1
+
+The estimate held the groups within about 20 ps of each other, with the
+input-port registers about 6 ps ahead; routed, the groups moved by 0 to
+92 ps. They part by branch, not by distance from the clock pin: the
+sequencer's selects and the plane controls lost under 10 ps, the mux,
+sweep and result branches 67 to 92 ps. One wire resistance for every
+clock net cannot be right for both: the trunk and tap nets run on M6 and
+M7, the leaf nets mostly on M2 and M3. The next tree is therefore to be
+balanced on layer-aware parasitics (the clock nets routed globally
+before the padding is sized), and judged at global route against this
+table before any detailed route.
