@@ -398,7 +398,14 @@ input-port registers about 6 ps ahead; routed, the groups moved by 0 to
 sequencer's selects and the plane controls lost under 10 ps, the mux,
 sweep and result branches 67 to 92 ps. One wire resistance for every
 clock net cannot be right for both: the trunk and tap nets run on M6 and
-M7, the leaf nets mostly on M2 and M3. The next tree is therefore to be
-balanced on layer-aware parasitics (the clock nets routed globally
-before the padding is sized), and judged at global route against this
-table before any detailed route.
+M7, the leaf nets mostly on M2 and M3.
+
+A global route of the same database after the tree (own probe, with the
+flow's layer adjustments, parasitics from global routing) predicts the
+routed groups no better: it is off by -77 ps (``u_result.g_entry``) to
++73 ps (``u_plane_ctl.g_macro``), with the input-port groups 15 to 51 ps
+early. Neither estimate before detailed routing places the branches
+within the 50 ps window, so the branches are to be balanced where their
+wires are known: on the routed database, in the ECO's clock edits
+(``ECO_CLOCK_TCL``), by adding or removing padding buffers per branch
+against sign-off's parasitics, and timed again inside the same round.

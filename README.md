@@ -145,8 +145,10 @@ Open (signoff/pending lists each with its figure):
 - the routed tree is 48 ps faster at SS than the estimate on which
   `cts_repair.tcl` balanced its branches, so the input-port branches
   lost their 20 ps lead and the result branch is clocked up to 69 ps
-  early; the next tree must be balanced on routed clock wires (closure
-  record);
+  early; neither the placement estimate nor a global route predicts
+  the routed branches within the 50 ps window, so the branches are next
+  to be balanced on the routed database in the ECO's clock edits
+  (closure record);
 - hold buffers stay far above the 1,000 aimed at (2,675 in the routed
   top; the ECO's hold repair would add 2,771 and pass the cell limit);
 - the drop: sign-off's figures at a tile's single current node are a
