@@ -300,8 +300,11 @@ Drop
     y 168 um) and 13.7 mV on VSS (1.95%), the latter on one row only:
     row 1,247 at y 338.04 um, from x 66.5 to 69.9 um, against the plane
     SRAM's edge, while no other 50 um square of the top reads more than
-    8.7 mV (1.24%). That row segment's VSS rail lacks a near connection
-    to the straps; the edge bump columns themselves did what they were
+    8.7 mV (1.24%). The row (``ROW_1247_2``, x 47.4 to 70.0 um) lies
+    just below the previous-wavefield SRAM ``u_prv1.u_ram`` (lower edge at
+    y 339.1 um, x 53.0 to 69.7 um) and ends beside the plane SRAM
+    ``u_plane3.u_ram`` (x 71.1 um); its VSS rail lacks a near connection
+    to the straps there; the edge bump columns themselves did what they were
     for (the west edge's VSS miss of top-route-3 is gone).
 
 Own checks on the routed database before the ECO (``make -k checks``
