@@ -403,6 +403,40 @@ sweep and result branches 67 to 92 ps. One wire resistance for every
 clock net cannot be right for both: the trunk and tap nets run on M6 and
 M7, the leaf nets mostly on M2 and M3.
 
+Grouped instead by branch, the clock net below each chain of padding
+buffers that ``cts_repair.tcl`` inserted (own probe on the routed
+database with sign-off's parasitics at SS, against the mean of 462.4 ps
+over the top's registers), the branches lie from -41.2 ps (one pad, 64
+registers) to +51.8 ps (17 pads, 65 registers) of the mean, in the order
+of their pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - padding buffers in the branch
+     - branches
+     - registers
+     - mean offset from the mean (ps)
+   * - 1 or 2
+     - 11
+     - 704
+     - -19.1
+   * - 3 to 8
+     - 8
+     - 1,593
+     - -10.0
+   * - 10 to 18
+     - 10
+     - 2,552
+     - +27.0
+
+A pad is a cell, whose delay the estimate gets right; the rest of a
+branch is wire, which the estimate overstated. Branches that were
+balanced with many pads, because the estimate gave them little wire, end
+late, and branches balanced on long wires end early. The branches on
+one or two pads include the result branch (``clk_tap_east``, 147
+registers at -38.3 ps with no pad at all).
+
 A global route of the same database after the tree (own probe, with the
 flow's layer adjustments, parasitics from global routing) predicts the
 routed groups no better: it is off by -77 ps (``u_result.g_entry``) to
