@@ -433,9 +433,9 @@ of their pads:
 A pad is a cell, whose delay the estimate gets right; the rest of a
 branch is wire, which the estimate overstated. Branches that were
 balanced with many pads, because the estimate gave them little wire, end
-late, and branches balanced on long wires end early. The branches on
-one or two pads include the result branch (``clk_tap_east``, 147
-registers at -38.3 ps with no pad at all).
+late, and branches balanced on long wires end early. The free branch
+of the east strip (``clk_tap_east``, 147 registers, the result output
+registers among them) has no pad at all and sits at -38.3 ps.
 
 A global route of the same database after the tree (own probe, with the
 flow's layer adjustments, parasitics from global routing) predicts the
