@@ -303,9 +303,14 @@ Drop
     8.7 mV (1.24%). The row (``ROW_1247_2``, x 47.4 to 70.0 um) lies
     just below the previous-wavefield SRAM ``u_prv1.u_ram`` (lower edge at
     y 339.1 um, x 53.0 to 69.7 um) and ends beside the plane SRAM
-    ``u_plane3.u_ram`` (x 71.1 um); its VSS rail lacks a near connection
-    to the straps there; the edge bump columns themselves did what they were
-    for (the west edge's VSS miss of top-route-3 is gone).
+    ``u_plane3.u_ram`` (x 71.1 um). Its VSS rail, at y 338.04 um, has a
+    via stack up to the M5 straps only at x 49.9 um, while the three
+    VSS rails below it also reach the straps at x 55.3, 60.7 and
+    66.1 um: the grid leaves out the stacks next to the SRAM's lower
+    edge, and the cells up to x 70 um feed through 20 um of M1 and M2
+    rail. Either those stacks or no cells on that row segment would
+    remove the miss. The edge bump columns did what they were for (the
+    west edge's VSS miss of top-route-3 is gone).
 
 Own checks on the routed database before the ECO (``make -k checks``
 with the base database): SLVT 11.6% (pass), utilization 50.1% at the
