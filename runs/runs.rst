@@ -229,8 +229,8 @@ Each row names the commit whose files made it.
      - 924cf0c
      - detailed route without violation (ten iterations, 82 minutes on
        eight threads), fill, GDS; sign-off at stage base without drc,
-       lvs and the benches; ECO stopped at its first repair (2,771 hold
-       buffers, over the cell limit)
+       lvs and the benches; ECO round 1 (2,771 hold buffers, over the
+       cell limit) not finished after 45 minutes, not adopted
      - -30.2 (sign-off, SS, before the ECO)
      - -43.3 (sign-off, 2 endpoints)
      - -66.9 (sign-off, SS; 813 input-port endpoints)

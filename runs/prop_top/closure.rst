@@ -281,7 +281,8 @@ Hold at the input ports
     (own script ``port_clocks.tcl``, sign-off parasitics). The ECO's
     first repair on these parasitics inserted 2,771 hold buffers, which
     would take the top from 34,558 cells past its limit of 36,000, so
-    the ECO was stopped before its reroute.
+    the first ECO run was stopped before its reroute (it shared the
+    machine's memory with sign-off; a second run is described below).
 
 Port skew
     After the tree, on placement parasitics, every port register lay
@@ -451,3 +452,23 @@ within the 50 ps window, so the branches are to be balanced where their
 wires are known: on the routed database, in the ECO's clock edits
 (``ECO_CLOCK_TCL``), by adding or removing padding buffers per branch
 against sign-off's parasitics, and timed again inside the same round.
+
+ECO round on the routed top
+---------------------------
+
+The ECO stage (``make top-eco``, eight threads) ran once more on its own,
+to time a round at the top, knowing that its hold repair would pass the
+cell limit. It repeats its first repair exactly::
+
+    [INFO FLW-0910] eco: before, setup 2, hold 931, slew 199, capacitance 0; worst setup -30.2 ps, hold -66.2 ps
+    [INFO RSZ-0032] Inserted 2771 hold buffers.
+    [INFO FLW-0912] eco: round 1, 3068 cells added, resized or moved, 5975 nets to route again
+
+Its detailed route of the changed nets took 33 minutes for the first
+iteration, which the router runs over the whole top (12,869 violations
+after it), and was in its second iteration 36 minutes in when the
+session ended, so a round at the top takes more than 45 minutes and its
+end was not reached. The stage's repair of several thousand hold
+endpoints is what makes the reroute touch the whole top; with the
+branches balanced on the routed database the repair, and so the
+reroute, should shrink.

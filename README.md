@@ -31,7 +31,8 @@ single current node, a `tool:` row; over the top's own cells 1.09% and
 faster than the estimate its branches were balanced on, so the input
 branches lost their hold lead and the result branch is early; the ECO's
 hold repair would then need 2,771 buffers, more than the cell limit
-leaves, so it was stopped. The last full `signoff` run of `prop_top` is
+leaves, so its database is not adopted (its one round ran more than 45
+minutes without reaching its end). The last full `signoff` run of `prop_top` is
 still that of top-route-3 (RTL before the closure changes, SIGNOFF FAIL,
 runs/prop_top/signoff.rst). Each open item is listed in signoff/pending.
 
@@ -154,9 +155,9 @@ Open (signoff/pending lists each with its figure):
 - the drop: sign-off's figures at a tile's single current node are a
   `tool:` row; over the top's own cells VSS reads 1.95% on one row
   segment beside a plane SRAM (every other 50 um square at most 1.24%);
-- the ECO stage's rounds have run at the top only to their first repair,
-  so a top round's runtime is not measured, and a second round has not
-  run at either level;
+- the ECO stage's first round at the top ran more than 45 minutes and
+  did not reach its end in the session (its detailed route revisits the
+  whole top), and a second round has not run at either level;
 - our own checks on the routed top that fail: flat timing (the same
   input-port hold and pipeline setup paths) and the port registers'
   clock arrivals (68.7 ps from the mean at SS against 30 ps).
