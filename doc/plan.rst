@@ -865,6 +865,30 @@ Clocks and scan
   a plane buffer at FF is +18.3 ps, the worst write setup into one at SS
   +105.8 ps and the worst read path at SS +297.5 ps, so the lead costs the
   write paths no miss.
+- The tree builder leaves some registers in sparse regions far from their
+  leaf buffer. Registers more than 25 um from it are grouped into boxes
+  20 um across, each with a buffer of its own at its centre on the same
+  leaf net (far-leaf buffers).
+- The padding is sized on estimated wires, and the routed tree does not
+  follow the estimate: routed, the branches of run top-route-5 lay from
+  -41 to +52 ps of the register mean at SS, in the order of their pads.
+  The top's ECO therefore measures each register branch again on its
+  routed wires with sign-off's parasitics and moves it to the targets of
+  the table above by taking padding buffers out or adding them, in a
+  round of its own, rerouted and extracted before any repair. On the
+  routed top hold buffers stand between many ports and their registers,
+  so there a branch takes the input-port lead when more than half of its
+  registers are reached from an input port with no register between. The
+  tile and SRAM clock pins keep their pads. A far-leaf buffer whose port
+  registers would still lie more than 30 ps after the mean takes its
+  input from one level up the tree.
+- Hold from an input port counts 5% OCV on both whole clock paths, about
+  47 ps at SS, against a path of one input buffer. The ECO repairs it
+  first with the cells already on the port's path: the input buffer and
+  any hold buffers of earlier repairs go up the order BUFx2, HB1xp67,
+  HB2xp67, HB3xp67, HB4xp67 while their registers keep 20 ps of setup
+  slack and the slew stays under the ECO's slew target. No cell is added.
+  The flow's hold repair takes what is left.
 - No clock gate takes its enable from a port, or from logic that a port
   drives in the same cycle. Such an enable must settle before the gate's
   own clock edge, which comes ahead of the registers behind it, so the

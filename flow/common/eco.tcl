@@ -1,8 +1,9 @@
 # Repair of a routed block, timed with sign-off's parasitics. With nothing to repair the database is written as it
-# was read. ECO_CLOCK_TCL may name a script of clock edits, sourced before the first repair; ECO_SETUP_MARGIN (ps)
-# and ECO_SLEW_MARGIN (percent) leave room for the reroute, which the repair cannot see. The tile leaves all three
-# unset, and the top sets the two margins. Each round ends in extraction and timing, and another round follows while
-# failures remain, up to ECO_ROUNDS (default 1).
+# was read. ECO_CLOCK_TCL may name a script of clock edits, which runs in a round of its own (round 0) with its
+# reroute and extraction, so that the repair rounds after it time the edited tree on its routed wires; ECO_SETUP_MARGIN
+# (ps) and ECO_SLEW_MARGIN (percent) leave room for the reroute, which the repair cannot see. Each round ends in
+# extraction and timing, and another repair round follows while failures remain, up to ECO_ROUNDS (default 1).
+# ECO_REPAIR_TCL may name a script of the block's own repairs, sourced in each repair round ahead of the flow's.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -86,7 +87,7 @@ set extracted $::env(OBJECTS_DIR)/6_0_eco.spef
 
 # REPAIR ROUNDS
 # The rounds run at the top level rather than in a proc, so that ECO_CLOCK_TCL is sourced in global scope as before.
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round [expr {$clock_edits ? 0 : 1}]} {$round <= $rounds} {incr round} {
   set start [clock seconds]
 
   # Cells that were there before keep their places: they are LOCKED around legalization, so only new and resized
@@ -104,11 +105,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   remove_fillers
   global_route -start_incremental
-  if {$round == 1 && $clock_edits} {
+  if {$round == 0} {
     source $::env(ECO_CLOCK_TCL)
+  } else {
+    if {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""} {
+      source $::env(ECO_REPAIR_TCL)
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin [expr {$hold_margin + 2}]
   }
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin [expr {$hold_margin + 2}]
 
   # LEGALIZATION
   foreach inst [$block getInsts] {
@@ -191,7 +196,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   utl::info FLW 914 "eco: round $round took [expr {[clock seconds] - $start}] s"
 
   if {![eco_count $failures]} break
-  if {[eco_count $failures] >= $previous} {
+  # The clock edits of round 0 are judged by the repair rounds after them, not by their own count.
+  if {$round >= 1 && [eco_count $failures] >= $previous} {
     utl::warn FLW 915 "eco: round $round did not reduce the failures ($previous to [eco_count $failures]),\
       not converging, so no further round runs"
     break
