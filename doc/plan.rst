@@ -1029,6 +1029,15 @@ The top grid adds M7, M8 and M9 straps over the whole die, with M8 and
 M9 widened over the plane-buffer columns and the edge strips, and joins the tiles' M6 pins
 and the SRAMs' M4 pins. Top signals use up to M7.
 
+pdngen leaves out the via stack from a rail to the M5 straps where the
+rail ends in the keep-out beside an SRAM's edge. On the routed top of run
+top-route-5 one VSS rail under ``u_prv1.u_ram`` reached the straps only
+at its west end, and the cells along it fed through 20 um of rail (1.95%
+over the top's cells). The top's ECO therefore adds a stack at every
+crossing of a rail with a strap of its net that lies at least 0.5 um
+inside the rail and has none, as a copy of the nearest stack on the same
+strap, and routes the signal wires that were in its way again.
+
 Budgets
 ~~~~~~~
 

@@ -3,7 +3,8 @@
 # reroute and extraction, so that the repair rounds after it time the edited tree on its routed wires; ECO_SETUP_MARGIN
 # (ps) and ECO_SLEW_MARGIN (percent) leave room for the reroute, which the repair cannot see. Each round ends in
 # extraction and timing, and another repair round follows while failures remain, up to ECO_ROUNDS (default 1).
-# ECO_REPAIR_TCL may name a script of the block's own repairs, sourced in each repair round ahead of the flow's.
+# ECO_GRID_TCL may name edits of the power grid, made in round 0 too. ECO_REPAIR_TCL may name a script of the
+# block's own repairs, sourced in each repair round ahead of the flow's.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -39,8 +40,9 @@ proc eco_summary {when failures} {
 set failures [eco_failures $hold_margin]
 eco_summary before $failures
 set clock_edits [expr {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""}]
+set grid_edits [expr {[info exists ::env(ECO_GRID_TCL)] && $::env(ECO_GRID_TCL) ne ""}]
 
-if {![eco_count $failures] && !$clock_edits} {
+if {![eco_count $failures] && !$clock_edits && !$grid_edits} {
   utl::info FLW 911 "eco: nothing to repair, the routed database is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -87,7 +89,7 @@ set extracted $::env(OBJECTS_DIR)/6_0_eco.spef
 
 # REPAIR ROUNDS
 # The rounds run at the top level rather than in a proc, so that ECO_CLOCK_TCL is sourced in global scope as before.
-for {set round [expr {$clock_edits ? 0 : 1}]} {$round <= $rounds} {incr round} {
+for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds} {incr round} {
   set start [clock seconds]
 
   # Cells that were there before keep their places: they are LOCKED around legalization, so only new and resized
@@ -106,7 +108,12 @@ for {set round [expr {$clock_edits ? 0 : 1}]} {$round <= $rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
   if {$round == 0} {
-    source $::env(ECO_CLOCK_TCL)
+    if {$clock_edits} {
+      source $::env(ECO_CLOCK_TCL)
+    }
+    if {$grid_edits} {
+      source $::env(ECO_GRID_TCL)
+    }
   } else {
     if {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""} {
       source $::env(ECO_REPAIR_TCL)

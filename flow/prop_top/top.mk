@@ -150,14 +150,16 @@ TOP_ECO_ORFS := $(TOP_FILL_ORFS) $(TOP_GDS) FLOW_VARIANT=eco
 TOP_ROUTED_SIGNOFF := $(TOP)/signoff_routed
 # The repair leaves margins for its own reroute, which it cannot see: in top-route-3 the reroute undid slew and setup
 # fixes made without them.
-# A round of its own first balances the clock branches on the routed wires (clock_balance.tcl), and each repair round
-# resizes the buffers on the input ports' paths for hold (port_hold.tcl) before the flow's repair.
+# A round of its own first balances the clock branches on the routed wires (clock_balance.tcl) and adds the via stacks
+# that the grid left out (grid_stacks.tcl), and each repair round resizes the cells on the input ports' paths for
+# hold (port_hold.tcl) before the flow's repair.
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=3 ECO_ROUNDS=3 \
-	ECO_CLOCK_TCL=$(TOP_ROOT)/flow/prop_top/clock_balance.tcl ECO_REPAIR_TCL=$(TOP_ROOT)/flow/prop_top/port_hold.tcl
+	ECO_CLOCK_TCL=$(TOP_ROOT)/flow/prop_top/clock_balance.tcl ECO_GRID_TCL=$(TOP_ROOT)/flow/prop_top/grid_stacks.tcl \
+	ECO_REPAIR_TCL=$(TOP_ROOT)/flow/prop_top/port_hold.tcl
 $(TOP)/eco.sha256: $(TOP)/final.done FORCE
 	echo "$(TOP_SETTINGS) $(TOP_FILL) $(TOP_GDS) $(TOP_ECO_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/6_final.odb \
 		$(TOP_INPUTS) $(TOP_ROOT)/flow/common/eco.tcl $(TOP_FINAL_SCRIPTS) \
-		$(addprefix $(TOP_ROOT)/flow/prop_top/,clock_balance.tcl port_hold.tcl clocks.tcl)
+		$(addprefix $(TOP_ROOT)/flow/prop_top/,clock_balance.tcl grid_stacks.tcl port_hold.tcl clocks.tcl)
 
 $(TOP)/eco.done: $(TOP)/eco.sha256
 	cd $(TOP_ROOT) && signoff run signoff/prop_top.toml -D stage=base -j 4 --only parasitics --out $(TOP_ROUTED_SIGNOFF) | tail -3
