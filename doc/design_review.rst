@@ -9,7 +9,11 @@ the plan, rows C1 to C4 from a second reading of the same plan, and rows
 D1 to D6 from a review of the changes made for the top's closure (Mux
 selects, Advance and result back-pressure, Clocks and scan, Budgets),
 in which the reviewer had only the requirements and the changed
-sections.
+sections. Rows E1 to E8 come from a review of the top ECO's clock and
+hold edits (Clocks and scan, the bullets on far-leaf buffers, the
+routed branches and hold from an input port), with the two ECO scripts
+that carry them; they were found after the ECO run of top-route-5 had
+started, so a fix in a script waits for the next ECO run.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +206,72 @@ sections.
        registers take a port through buffers only (specification, Clocks
        and scan).
      - ``cts_repair.tcl``; port-skew figures of run top-route-4
+   * - E1
+     - A gated branch is moved at its clock gate's CLK pin, so taking pads
+       out moves the gate's own edge earlier and takes the same time from
+       its enable's setup; the edit reads no enable slack.
+     - medium
+     - Open in the script. The enable checks are setup and hold checks
+       like any other, so round 0's extraction and the repair rounds time
+       them, and sign-off's slack check judges them.
+     - ECO run of top-route-5 (round 0 extracted: no setup miss),
+       sign-off slack
+   * - E2
+     - A far-leaf buffer whose parent is a branch's root would take its
+       input from a net that a removed pad destroys, or from ahead of
+       added pads.
+     - medium (latent)
+     - Open in the script: the net is to be taken after the pad edits, and
+       a parent that is a root or a pad skipped. In the ECO run of
+       top-route-5 the four parents are inner tree buffers
+       (``clkbuf_2_0__f_clk_free_scan1`` and the like), so the case did not
+       arise.
+     - ECO log of top-route-5 (FLW-0940 lines)
+   * - E3
+     - Moving a far-leaf buffer up a level saves one buffer's delay, while
+       its long wire moves onto the upper net, so the gain is assumed.
+     - low
+     - Round 0 extracts and times the result, and sign-off's port-skew
+       check judges it.
+     - sign-off clocks
+   * - E4
+     - Arrivals and steps are read at SS only, while the port-skew limit
+       holds at FF too, where a pad gives about 0.55 of its SS delay.
+     - medium
+     - Open in the script (a second corner in the plan). Sign-off's
+       port-skew check at TT and FF judges the result.
+     - sign-off clocks
+   * - E5
+     - A branch whose chain has fewer pads than the edit wants is clamped
+       without a warning.
+     - medium
+     - Open in the script (a warning with the remainder). In the ECO run
+       of top-route-5 no branch was clamped: every branch that lost pads
+       kept at least two.
+     - ECO log of top-route-5 (FLW-0940 lines)
+   * - E6
+     - A step of up to 30 ps can leave an input-port branch 15 ps from its
+       target, which leaves little room on the early side of the window.
+     - low
+     - Sign-off's port-skew check judges the result.
+     - sign-off clocks
+   * - E7
+     - The step divides the chain's whole delay, with its last net, by
+       the number of pads, so a chain far from its pin gets a step larger
+       than one pad gives.
+     - low
+     - Open in the script (the pads' own delay as the step).
+     - ECO log of top-route-5 (steps of 16.9 to 25.5 ps)
+   * - E8
+     - The text and the scripts differed: an optional later target mean
+       for the tiles that the text does not give, the setup margin that
+       the hold sizing keeps, and registers counted as port-fed through
+       any logic where the table says through buffers.
+     - low
+     - The later target mean is unset in the ECO's settings and goes from
+       the script with the next change. The text now names the ECO's
+       setup margin (20 ps, ECO_SETUP_MARGIN). Counting through any logic
+       stands on the routed top, where hold buffers of other types and
+       load-enable muxes lie between a port and its register, and the
+       text says so.
+     - the top ECO's settings (make top-eco)
