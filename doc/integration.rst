@@ -8,14 +8,25 @@ west edge, gives the result stream on the east edge and has its AHB-Lite
 slave on the north edge and scan on the south edge. In steady state it
 returns one 32 x 32 result plane every 160 cycles of ``clk``.
 
-These notes describe the databases that the last full sign-off runs
-judged: the top of run top-route-3 after its ECO (flow files of commit
-61e61f7) and the tile of run tile-route-1 (commit b4e37a0). The tile
-gives SIGNOFF PASS. The top gives SIGNOFF FAIL, and its misses are listed
-at the end. A new top run is in progress, with changes to the clock tree
-and to the RTL (the result output register loads on an enable, and the
-rotation-mux selects are replicated). Every figure below names its run,
-so that it can be replaced from the new run when that is complete.
+These notes describe the top of run top-route-5 (flow files of commit
+924cf0c) and the tile of run tile-route-1 (commit b4e37a0). The tile
+gives SIGNOFF PASS, and its rebuild at 924cf0c gave the same final
+database. The top of top-route-5 came out of detailed routing with no
+DRC violation. Its figures below are those of the routed top before its
+ECO, from sign-off at stage base (every layout check except ``drc`` and
+``lvs``, without the bench checks) and from our own checks on the same
+database. An ECO of top-route-5 is in progress, which balances the clock
+branches on the routed wires, adds via stacks beside the SRAM edges and
+repairs hold at the input ports by resizing the cells on each port's
+path, and its figures will replace those of the routed top before the
+ECO once it has been signed off.
+
+No full sign-off run has been made on top-route-5, so its DRC, LVS and
+bench results are not known yet. Where top-route-5 has no figure, we give
+that of run top-route-3 after its ECO (flow files of commit 61e61f7, RTL
+before the changes after freeze) and name that run. Top-route-3 was the
+last top judged by a full sign-off run, which gave SIGNOFF FAIL. The
+top's open misses are listed at the end.
 
 Port lists, the register map and the stream formats are in the interface
 description (Caruaru-PROP interface, Top ports, Register map and Stream
@@ -26,7 +37,8 @@ Pins
 
 Signal pins lie on the die edge and were placed by the floorplan's pin
 script. Positions are pin centres in um from the lower-left corner of the
-die, read from the ECO database of top-route-3.
+die. They were read from the ECO database of top-route-3 and have not
+been read again on top-route-5, whose port list is the same.
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +164,13 @@ Both modes keep the clock names. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps, with 5% early and late derates on cells and nets and
 10% on the SRAMs, whose views are typical only. ``clk`` enters on the
 west edge at mid-height and feeds the top's registers, the 20 SRAM clock
-pins and the eight tile clock pins. ``hclk`` enters on the north edge and
-clocks only the register block's hclk half and the hclk side of the
-crossings. Every crossing between the two clocks is inside the register
-block (Caruaru-PROP specification, Crossings), so the chip needs no phase
-relation between them.
+pins and the eight tile clock pins. In top-route-5 it runs east on the
+designed trunk, with a tap for each region of the floorplan
+(Caruaru-PROP specification, Clocks and scan). ``hclk`` enters on the
+north edge and clocks only the register block's hclk half and the hclk
+side of the crossings. Every crossing between the two clocks is inside
+the register block (Caruaru-PROP specification, Crossings), so the chip
+needs no phase relation between them.
 
 The port budgets count from the mean clock arrival at the top's
 registers, so the chip's tree must reach the engine's clock pins earlier
@@ -170,39 +184,57 @@ at the top and do not count in it.
      - SS
      - TT
      - FF
+     - run
+   * - ``clk``, sign-off, with the BUFx4 port driver
+     - 469.2
+     - not measured
+     - 293.5
+     - top-route-5, routed before its ECO
    * - ``clk``, from the pin with an ideal edge
      - 537.1
      - 416.0
      - 348.4
+     - top-route-3 after its ECO
    * - ``clk``, sign-off, with the BUFx4 port driver
      - 567.9
      - 433.2
      - 359.4
+     - top-route-3 after its ECO
    * - ``hclk``, from the pin with an ideal edge
      - 83.5
      - 68.3
      - 60.0
+     - top-route-3 after its ECO
    * - ``hclk``, sign-off, with the BUFx4 port driver
      - 110.4
      - 82.6
      - 69.0
+     - top-route-3 after its ECO
 
-The sign-off rows come from the full sign-off run of top-route-3 after
-its ECO. Its constraints drive every input with BUFx4_ASAP7_75t_R, so its
-figures count from that buffer's input. The rows from the pin come from
-our own script ``scripts/port_clocks.tcl`` on the same database and SPEF,
-run with the driving cell left out as for the hand-off views. The chip's
-timer adds its own driver and wire ahead of the pin, so the rows from the
-pin are the ones to balance against.
+The top-route-5 row is the register mean that sign-off's port-skew check
+reports at SS and FF. Sign-off's constraints drive every input with
+BUFx4_ASAP7_75t_R, so its figures count from that buffer's input. Our own
+script ``scripts/port_clocks.tcl`` gives 468.6 ps over all ``clk``
+registers at SS on the same database. The mean at TT, the means from the
+pin and the ``hclk`` means have not been measured on top-route-5.
+
+The rows from the pin came from the same script on the database and
+SPEF of top-route-3, run with the driving cell left out as for the
+hand-off views. The chip's timer adds its own driver and wire ahead of
+the pin, so the rows from the pin are the ones to balance against. Until
+they are measured on top-route-5, the top-route-3 rows show how far they
+lie below sign-off's figures.
 
 The hand-off Liberty views carry the earliest and latest sink of each
-clock as clock-tree paths (rising edge, in ps, top-route-3 after its
-ECO). The clock pins load 14.5 fF (``clk``) and 13.4 fF (``hclk``) at SS.
+clock as clock-tree paths. Top-route-5 has no hand-off views yet, so the
+paths below (rising edge, in ps) are those of top-route-3 after its ECO.
+In those views the clock pins load 14.5 fF (``clk``) and 13.4 fF
+(``hclk``) at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - view (top-route-3)
      - ``clk`` min
      - ``clk`` max
      - ``hclk`` min
@@ -223,12 +255,16 @@ ECO). The clock pins load 14.5 fF (``clk``) and 13.4 fF (``hclk``) at SS.
      - 52.2
      - 68.3
 
-The port registers of ``clk`` do not sit at the mean. At SS the 945
-registers behind input ports are clocked 478.9 to 749.7 ps and the 169
-registers ahead of output ports 559.5 to 692.9 ps, against a mean of
-567.3 ps (own script, top-route-3 after its ECO). Every port path still
-meets its budget at SS, TT and FF in sign-off, but the spread is a listed
-miss. ``hclk`` port registers lie within 6.2 ps of their mean.
+The port registers of ``clk`` do not all sit at the mean. On the routed
+top of top-route-5 before its ECO, our own script puts the 1,083
+registers behind input ports at a mean of 472.6 ps and the 169 registers
+ahead of output ports at 433.2 ps, against 468.6 ps over all registers at
+SS. The furthest port register lies 68.7 ps from the mean at SS and
+55.3 ps at FF. In sign-off the port skew is 69.3 ps at SS
+(``u_result.res_out_q[19]`` at 399.9 ps), 55.5 ps at TT and 55.0 ps at
+FF, against 50 ps. Every port path meets setup at SS, TT and FF there,
+but hold from the stream input ports fails (Open misses). ``hclk`` port
+registers lie within 15.6 ps of their mean.
 
 The tile's own tree, for flat timing and for the tile's views, has this
 mean insertion delay (tile-route-1):
@@ -253,19 +289,26 @@ mean insertion delay (tile-route-1):
      - 129.3 to 169.4
      - 105.0 to 138.0
 
-In the top the tiles' registers are clocked 19 to 39 ps after the top's
-mean at SS (tree of top-route-2, which top-route-3 rebuilt with the same
-figures).
+The top's tree of top-route-5 sets each tile clock pin ahead of the top's
+register mean by the tile's own insertion delay (198.5 ps at SS), so that
+the tiles' registers sit at that mean (Caruaru-PROP specification,
+Clocks and scan). Where they lie on the routed top has not been
+measured. In top-route-3, on the stock tree of top-route-2 rebuilt with
+the same figures, the tiles' registers were clocked 19 to 39 ps after the
+top's mean at SS.
 
 Port budgets
 ------------
 
 Each budget is the share of the cycle outside the engine, counted from
 the mean arrival of the port's clock at the top's registers. In the
-hand-off SDC that reference is resolved to a register clocked at the mean
-(``-reference_pin`` on ``u_mux.mux_yst_q[19]$_DFF_P_/CLK`` for ``clk``
-and ``u_host.u_hclk_side.busy_q$_SDFFE_PP0P_/CLK`` for ``hclk``). The
-minimum delay is 0 on every port.
+hand-off SDC of top-route-3 that reference is resolved to a register
+clocked at the mean (``-reference_pin`` on
+``u_mux.mux_yst_q[19]$_DFF_P_/CLK`` for ``clk`` and
+``u_host.u_hclk_side.busy_q$_SDFFE_PP0P_/CLK`` for ``hclk``).
+Top-route-5 has no hand-off SDC yet. In its sign-off the reference
+register lies at the mean of 469.2 ps at SS. The minimum delay is 0 on
+every port.
 
 .. list-table::
    :header-rows: 1
@@ -379,18 +422,18 @@ Each chain shifts on one clock, so none crosses a clock domain.
    * - top, chain 32
      - ``[32]``
      - ``clk``
-     - 1,097
-     - yes
+     - 1,097 (top-route-3)
+     - yes (top-route-3)
    * - top, chains 33 to 35
      - ``[33]`` to ``[35]``
      - ``clk``
-     - 1,096
-     - no
+     - 1,096 (top-route-3)
+     - no (top-route-3)
    * - top, hclk chain
      - ``[36]``
      - ``hclk``
-     - 93
-     - yes
+     - 93 (top-route-3)
+     - yes (top-route-3)
 
 The scan flops are SDFH cells, whose only output is inverted, so a chain with
 an odd number of them inverts its data. Every tile chain passes two
@@ -398,10 +441,17 @@ pipeline registers at the top on the way in and two on the way out
 (Caruaru-PROP specification, Clocks and scan), which carry the bit
 unchanged. The synchronizer flops are not scanned.
 
+The tile chains are the same in top-route-5. The top's own chains were
+counted on top-route-3. The RTL changes after freeze added registers at
+the top (sign-off's clock slew check counts 5,093 clock pins in
+top-route-5 against 4,618 in top-route-3), and the lengths of the top's
+own chains in top-route-5, and so whether each inverts, have not been
+read.
+
 Shift runs with ``scan_en`` at 1 and both clocks at 10 ns (100 MHz), and
 the tester must run ``hclk`` for chain 36. The top's scan shift
 simulation passes all 37 chains, 256 bits each, on the ECO netlist of
-top-route-3.
+top-route-3. It has not run on a netlist of top-route-5.
 
 Power
 -----
@@ -427,13 +477,17 @@ out.
        22.1 mW
      - top-route-3 after its ECO
 
+The top's power has not been read on top-route-5. Sign-off's power check
+passes on its routed database before the ECO, but the run records give no
+figure, so the table keeps that of top-route-3.
+
 Each tile counts with the 18.47 mW of its own run. The SRAM figure is an
 estimate. The sign-off limits (``macro_mw`` in signoff/prop_top.limits.toml)
 give 6.0 mW for each fakeram7_256x256 and 3.0 mW for each
-fakeram_256x128 and fakeram7_64x256, 90.0 mW in all, and sign-off adds
-these to the 58.4 mW that the SRAMs' typical Liberty views give on the
-workload. The top's figure, and the drop figures below, are therefore
-estimates.
+fakeram_256x128 and fakeram7_64x256, 90.0 mW in all. In the full sign-off
+run of top-route-3 these were added to the 58.4 mW that the SRAMs'
+typical Liberty views give on the workload. The top's figure, and the
+drop figures below, are therefore estimates.
 
 Supply and static drop
 ----------------------
@@ -442,22 +496,31 @@ The top's grid carries M1 and M2 rails on every row, upright M5 straps
 (0.12 um at 5.4 um pitch), level M6 straps (0.288 um at 5.4 um), upright
 M7 straps (0.544 um at 10.8 um), and M8 (level) and M9 (upright) straps of
 1.6 um at 10 um pitch, with VDD and VSS alternating. Over the two
-plane-buffer columns the M8 and M9 straps are widened to 3.2 um. The
-SRAMs' M4 supply pins join the M5 straps, and the tiles' M6 supply pins
-(11 VDD and 11 VSS straps, 0.288 um wide) join the top's M7 straps.
+plane-buffer columns and the two edge strips the M8 and M9 straps are
+widened to 3.2 um. The SRAMs' M4 supply pins join the M5 straps, and the
+tiles' M6 supply pins (11 VDD and 11 VSS straps, 0.288 um wide) join the
+top's M7 straps.
 
 Sign-off and our own drop check feed the grid at fixed points on M9,
 listed in signoff/prop_top.bumps.toml (written by ``make top-bumps`` from
 the placed grid):
 
 - VDD bumps on a 50 um grid at x = 25 + 50i (i = 0 to 6) and
-  y = 25 + 50j (j = 0 to 10), 77 bumps;
+  y = 25 + 50j (j = 0 to 10), 77 bumps, and a column of 11 more along
+  the east edge at x = 366.4 in the same rows, 88 bumps in all;
 - VSS bumps half a pitch off in both directions, at x = 50 + 50i and
-  y = 50 + 50j, 77 bumps;
+  y = 50 + 50j, 77 bumps, and a column of 11 more along the west edge at
+  x = 8 in the same rows, 88 bumps in all;
 - each bump is a 16 um pad that feeds the M9 straps of its net under it,
-  sampled every 4 um along each strap, 10 points a bump;
+  sampled every 4 um along each strap, 10 points a bump (5 in the east
+  VDD column, whose pads cover one strap);
 - the supply is ideal at those points (no bump, package or chip grid
   resistance), at 0.7 V.
+
+The grid alone puts only VDD near the west edge and only VSS near the
+east edge, where the port registers and their clock buffers are dense.
+The edge columns give each edge the other rail (Caruaru-PROP
+specification, Budgets).
 
 The figures below hold only for a chip bump map that feeds each engine at
 least at these points. The specification shares the 2% limit as 0.4%
@@ -478,41 +541,52 @@ Budgets).
      - 0.4%
      - tile-route-1
    * - top, at the tile pins (own check, each tile in 32 parts)
-     - 0.67% (4.7 mV)
-     - 0.64% (4.5 mV)
+     - 0.68%
+     - 0.62%
      - 1.6%
-     - top-route-3 after its ECO
+     - top-route-5, routed before its ECO
    * - top, over its own cells and SRAMs (sign-off and own check)
-     - 1.22% (8.6 mV)
-     - 1.76% (12.3 mV), over
+     - 1.09% (7.6 mV)
+     - 1.95% (13.7 mV), over
      - 1.6%
-     - top-route-3 after its ECO
+     - top-route-5, routed before its ECO
    * - top, at one node in each tile's centre (sign-off)
-     - 1.92% (13.4 mV)
-     - 2.23% (15.6 mV)
+     - 1.89% (13.3 mV)
+     - 2.12% (14.8 mV)
      - 1.6%
-     - top-route-3 after its ECO
+     - top-route-5, routed before its ECO
    * - tile cells through the hierarchy (first two rows added)
-     - 1.06%
-     - 0.99%
+     - 1.07%
+     - 1.01%
      - 2%
-     - both
+     - tile-route-1 and top-route-5
 
 The own check is ``make check-ir-top`` (Project checks, Static drop with
-the tiles spread). Sign-off draws each tile's whole current at one node
-in the tile's M6 straps, so its figure there holds part of the tile's own
-drop as well and is not added to the tile's. The VSS miss over the top's
-own cells lies at the clock delay buffers on the west edge (x 11 um,
-y 238 um), where the nearest VSS bump column is at x 50 um. A bump grid
-centred on the die moved that miss to VDD (12.0 mV) and was not kept.
+the tiles spread), here on sign-off's power report of top-route-5.
+Sign-off draws each tile's whole current at one node in the tile's M6
+straps, so its figure there holds part of the tile's own drop as well and
+is not added to the tile's.
+
+The VSS miss over the top's own cells lies on one row segment only, on
+row 1,247 at y 338.04 um from x 66.5 to 69.9 um. Every other 50 um square
+of the top reads at most 8.7 mV (1.24%). The row lies just below the
+previous-wavefield SRAM ``u_prv1.u_ram`` and ends beside the plane SRAM
+``u_plane3.u_ram``. The grid leaves out the via stacks next to the
+SRAM's lower edge, so the row's VSS rail reaches the M5 straps only at
+x 49.9 um and its cells up to x 70 um are fed through 20 um of M1 and M2
+rail. The ECO in progress adds the missing stacks (Caruaru-PROP
+specification, The top). The edge bump columns removed the west-edge VSS
+miss of top-route-3 (1.76%).
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of both levels into
-``build/handoff/prop_top`` and ``build/handoff/prop_tile``. The top's
-files come from the ECO database of top-route-3 and the tile's from that
-of tile-route-1, the databases that the full sign-off runs judged.
+``build/handoff/prop_top`` and ``build/handoff/prop_tile``, each from its
+level's ECO database. The tile's come from that of tile-route-1, the
+database that its full sign-off run judged. The ECO of top-route-5 has
+not finished, so top-route-5 has no hand-off views yet. The top's views
+built so far come from the ECO database of top-route-3.
 
 .. list-table::
    :header-rows: 1
@@ -564,12 +638,13 @@ and sign-off compares them with the views it rebuilds. We compared the
 top timed with them against the flat top (``make abstract-accuracy``, the
 top's netlist and sign-off parasitics of run top-route-3, functional
 mode, one sta session for each view and corner) on every data pin of
-every tile, 12,612 rows a corner.
+every tile, 12,612 rows a corner. The comparison has not been repeated on
+top-route-5.
 
 .. list-table::
    :header-rows: 1
 
-   * - check at the tile pins
+   * - check at the tile pins (top-route-3)
      - abstract minus flat, SS (ps)
      - abstract minus flat, FF (ps)
    * - setup slack
@@ -581,24 +656,32 @@ every tile, 12,612 rows a corner.
 
 The abstracts are optimistic for setup on every pin. Clock and data
 arrivals agree within 4.2 ps, so the error sits in the constraints and
-arcs: they carry none of the tile's 5% OCV, and they assume ideal edges at
-the pins, while the top delivers input transitions of up to about 900 ps
-and clock transitions of up to 289 ps. The worst setup into a tile is
-+76.6 ps with the abstract and +4.0 ps flat (``u_tile0/cfg_grad_thr[2]``
-at SS), and the worst hold into a tile at FF is +16.1 ps against +4.7 ps
-flat. Timing across the tile boundary must therefore be judged flat
+arcs. They carry none of the tile's 5% OCV, and they assume ideal edges at
+the pins, while the top of top-route-3 delivers input transitions of up
+to about 900 ps and clock transitions of up to 289 ps. There the worst
+setup into a tile is +76.6 ps with the abstract and +4.0 ps flat
+(``u_tile0/cfg_grad_thr[2]`` at SS), and the worst hold into a tile at FF
+is +16.1 ps against +4.7 ps flat.
+
+On the routed top of top-route-5 before its ECO, flat timing misses hold
+in ``shift`` by 14.3 ps at FF on a path into a tile
+(``u_mux.mux_zst_q[739]`` into ``u_tile5/s01_zst_q[99]``). Hold between
+registers inside a tile on the top's tree is +7.0 ps at FF, as in the
+tile alone. Timing across the tile boundary must therefore be judged flat
 (``make check-flat-timing``), not from the abstract alone. No boundary
-path starts or ends at an SRAM, so none of these figures rests on the
-typical-only SRAM views. Shift mode, the typical view and the LEF were
-not compared (runs/prop_tile/abstract_accuracy.rst).
+path starts or ends at an SRAM, so none of the comparison's figures rests
+on the typical-only SRAM views. Shift mode, the typical view and the LEF
+were not compared (Tile timing abstracts at SS and FF).
 
 Open misses
 -----------
 
-signoff/pending lists these items for the top of top-route-3 after its
-ECO. The tile has none. A second ECO round on that database (run
-top-route-3 eco2) missed setup by 208.9 ps at SS and hold by 9.4 ps at FF
-and is not adopted.
+signoff/pending lists these items for the top of top-route-5, routed and
+before its ECO. The tile has none. Most of them come from the routed
+clock tree, which runs 48 ps faster at SS than the estimate on which its
+branches were padded, and not by the same share in each branch. The
+input-port branches lost their 20 ps lead, and the result branch is
+clocked early (Top closure run (top-route-5), Where the tree parted).
 
 .. list-table::
    :header-rows: 1
@@ -606,36 +689,56 @@ and is not adopted.
    * - item
      - figure
    * - ``prop_top:slack``
-     - setup -26.3 ps in ``func`` at SS on 2 of 17,148 endpoints, from
-       ``u_seq.sram_oldest_q[8]`` to ``u_mux.mux_zst_q[409]``, a
-       rotation-mux select line with about 150 loads. Hold passes in both
-       modes at SS and FF.
+     - setup -30.2 ps in ``func`` at SS on 2 of 18,105 endpoints
+       (``scan_pipe_in_q[26]`` into ``scan_pipe_in_tile_q[26]``). Hold
+       misses in both modes on 813 of 18,099 endpoints at SS, worst
+       -66.9 ps (``s_wf_tdata[219]`` into ``u_wf_fill.in_data_q[219]``),
+       863 at TT (-43.5 ps) and 805 at FF (-33.3 ps). Every one of them
+       runs from a stream input port into its input register, and the
+       input registers lie up to 43 ps after the reference register at
+       469.2 ps.
    * - ``prop_top:electrical``
-     - 71 pins over the 0.32 ns slew limit at SS in both modes, worst
-       0.376 ns (``_31564_/A``)
+     - 196 pins over the 0.32 ns slew limit at SS, 61 at TT and 40 at FF,
+       in both modes, worst 0.446 ns at SS (``_19632_/A1``)
    * - ``prop_top:clocks``
-     - ``clk`` port skew 181.8 ps at SS, 164.3 ps at TT and 154.7 ps at FF
-       against 50 ps (650 of 1,111 port registers over at SS, latest
-       ``scan_pipe_in_q[19]`` at 749.7 ps against a mean of 567.9 ps), and
-       clock slew 248 ps at TT on 19 of 4,618 clock pins against 60 ps
+     - ``clk`` port skew 69.3 ps at SS (``u_result.res_out_q[19]`` at
+       399.9 ps against a mean of 469.2 ps, 55 of 1,120 port registers
+       over), 55.5 ps at TT and 55.0 ps at FF (``scan_pipe_in_q[26]``
+       late, 9 over) against 50 ps, and clock slew 73.4 ps at TT on 9 of
+       5,093 clock pins (``scan_pipe_out_tile_q[4]``) against 60 ps
    * - ``prop_top:ir:drop/VDD``
-     - 1.92% against 1.6% at a tile's centre node, listed as a fault of
-       the analysis. The own check gives 0.67% at the tiles and 1.22% over
-       the top's cells.
+     - 1.89% (13.3 mV at ``u_tile7``) against 1.6% at a tile's single
+       current node, listed as a fault of the analysis. The top's own
+       cells read at most 1.09% (7.6 mV). The own check gives 0.68% at
+       the tiles and 1.09% over the top's cells and SRAMs.
    * - ``prop_top:ir:drop/VSS``
-     - 2.23% against 1.6% at a tile's centre node, and 1.76% over the
-       top's own cells at the west edge, which fails on its own. The own
-       check gives 0.64% at the tiles.
+     - 2.12% (14.8 mV at ``u_tile0``) against 1.6% at a tile's node, and
+       1.95% (13.7 mV) over the top's own cells on the row segment beside
+       a plane SRAM, which fails on its own. The own check gives 0.62% at
+       the tiles.
    * - ``flat_timing``
-     - setup -26.5 ps in ``func`` at SS on the same select line. ``func``
-       at FF and ``shift`` at SS and FF pass, with hold +1.0 ps at FF.
+     - ``func`` setup -30.2 ps at SS on the same scan pipeline path, hold
+       -95.1 ps at SS (``s_wf_tdata[219]``) and -46.0 ps at FF
+       (``s_mdl_tdata[176]``). ``shift`` hold -2.1 ps at SS and -14.3 ps
+       at FF. Hold inside a tile +7.0 ps at FF.
    * - ``clock_latency_ports``
-     - ``clk`` port registers within 182.4 ps of the mean at SS (740 of
-       1,113 beyond 30 ps) and 155.0 ps at FF (446 of 1,113), own script.
-       ``hclk`` lies within 6.2 ps, the tile within 22.8 ps at SS.
+     - ``clk`` port registers within 68.7 ps of the mean at SS (215 of
+       1,122 beyond 30 ps) and 55.3 ps at FF (56 of 1,122), own script.
+       ``hclk`` lies within 15.6 ps, the tile within 22.8 ps at SS and
+       15.5 ps at FF.
    * - ``top_cells``
-     - 40,917 standard cells against the ceiling of 36,000, with 4,407
-       hold buffers from the tree and global route and 285 from the ECO
-   * - ``hresetn_toggle_race``
-     - the race of a toggle against its reset through two synchronizers is
-       argued in the specification (Crossings) but shown by no test
+     - 34,558 standard cells against the ceiling of 36,000 (sign-off's
+       size check passes), 2,675 of them hold buffers from the tree's
+       repair and global route, far above the 1,000 aimed at. The ECO
+       round already run on this database inserted 2,771 more hold
+       buffers, which would pass the ceiling, so its database is not
+       adopted.
+   * - ``top_eco_rounds``
+     - that ECO round repaired 3,068 cells, and its detailed route of
+       5,975 changed nets visits the whole top and had not ended after
+       more than 45 minutes. A second round has not run at either level.
+   * - ``top_route_5``
+     - the current RTL and clock scripts are routed, and signed off before
+       the ECO only in part (stage base, without ``drc``, ``lvs`` and the
+       benches). The ECO, a full sign-off run and our own checks on the
+       ECO's database are still to run.
