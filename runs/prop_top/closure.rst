@@ -472,3 +472,76 @@ end was not reached. The stage's repair of several thousand hold
 endpoints is what makes the reroute touch the whole top; with the
 branches balanced on the routed database the repair, and so the
 reroute, should shrink.
+
+ECO with the branches balanced on the routed wires (top-route-5 eco)
+--------------------------------------------------------------------
+
+The ECO of commit 8728078 works on the same routed database in a round of
+its own first (round 0), then in repair rounds:
+
+- ``clock_balance.tcl`` measures every register branch on its routed
+  wires with sign-off's parasitics at SS and moves it to its target of
+  the specification (the register mean, 20 ps ahead of it for an
+  input-port branch) by taking padding buffers out or adding them. Four
+  far-leaf buffers of the scan bands and the model strip whose port
+  registers would still lie more than 30 ps late take their input one
+  level up the tree.
+- ``grid_stacks.tcl`` adds the three rail-to-strap via stacks that the
+  grid left out on the VSS rail at y 338.04 um, and routes the eight
+  signal nets that were in their way again.
+- In each repair round, ``port_hold.tcl`` resizes the cells already on
+  each input port's path (the input buffer and earlier hold buffers, up
+  the order BUFx2, HB1xp67 to HB4xp67) until its registers meet the hold
+  margin, while setup keeps 20 ps and the slew stays under the ECO's
+  target, and the flow's repair follows.
+
+Before it was started, the same edits were tried in memory on the routed
+database (own probe, sign-off parasitics, edited clock nets without
+parasitics). The branch edits alone left 857 hold endpoints, because
+moving the input branches earlier moves the hold miss to the next stage
+(``wf_write_data_q``: 118 endpoints with a 40 ps lead), while the resizing
+took the flow's endpoints under 5 ps from 1,110 to 236 with no new
+cell. A first attempt that also moved the register mean later, to bring
+the tiles' registers within 26 ps of it, found 1,184 hold endpoints and
+inserted 1,724 hold buffers in its first repair, and was stopped.
+
+The stage's own lines (eight threads)::
+
+    [INFO FLW-0910] eco: before, setup 2, hold 931, slew 199, capacitance 0; worst setup -30.2 ps, hold -66.2 ps
+    [INFO FLW-0940] clock_balance: 58 branches, 22 padding buffers to add, 16 to remove, 4 far buffers to take their input one level up
+    [INFO FLW-0960] grid_stacks: 3 rail and strap crossings without a stack, 3 stacks added
+    [INFO FLW-0910] eco: round 0, extracted, setup 0, hold 880, slew 199, capacitance 0; worst setup 23.1 ps, hold -53.3 ps
+    [INFO FLW-0950] port_hold: 924 input ports ahead of registers under 5.0 ps of hold; cells resized to 89 HB1xp67_ASAP7_75t_L, 304 HB3xp67_ASAP7_75t_L, 856 HB4xp67_ASAP7_75t_L, 193 HB2xp67_ASAP7_75t_L; 32 ports still under the margin
+    [INFO RSZ-0032] Inserted 139 hold buffers.
+    [INFO FLW-0912] eco: round 1, 1941 cells added, resized or moved, 3295 nets to route again
+    [INFO FLW-0910] eco: round 1, extracted, setup 35, hold 15, slew 39, capacitance 6; worst setup -506.6 ps, hold -40.7 ps
+    [INFO FLW-0910] eco: round 2, extracted, setup 6, hold 10, slew 19, capacitance 1; worst setup -195.4 ps, hold -12.5 ps
+
+.. list-table:: Rounds of the ECO
+   :header-rows: 1
+
+   * - round
+     - work
+     - detailed route
+     - time
+   * - 0
+     - branch edits, via stacks, 54 nets to route again
+     - 0 violations after its iterations
+     - 49 min
+   * - 1
+     - 1,442 cells resized on port paths, 171 buffers and 125 resizes
+       for slew, 139 hold buffers; 3,295 nets to route again
+     - 15,660 violations after the first iteration, 2 left after 64
+       (M2 spacing of net ``_04938_`` to ``u_tile1``)
+     - 64 min
+   * - 2
+     - 53 cells resized on port paths, setup and slew repair; 236 nets
+     - 2,017 after the first iteration, 2 left
+     - 68 min
+
+Each detailed route of the top takes 25 to 33 minutes for its first
+iteration over the whole die, however few nets changed (54 in round 0),
+and round 1's many resized cells, moved by legalization where they grew
+by one or two sites, left 15,660 violations to clear. Round 1's reroute
+also made a setup miss of -506.6 ps on 35 endpoints, which the repair of
+round 2 reduced to -195.4 ps.

@@ -32,7 +32,15 @@ faster than the estimate its branches were balanced on, so the input
 branches lost their hold lead and the result branch is early; the ECO's
 hold repair would then need 2,771 buffers, more than the cell limit
 leaves, so its database is not adopted (its one round ran more than 45
-minutes without reaching its end). The last full `signoff` run of `prop_top` is
+minutes without reaching its end). A second ECO of the same database
+(commit 8728078: clock branches balanced on the routed wires, the missing
+via stacks added beside an SRAM edge, input-port hold repaired by
+resizing the cells already on each port's path) took hold from 931 to 10
+flow endpoints and slew from 199 to 19 pins in three rounds of about an
+hour each, but its first repair round's reroute left a setup miss that
+its second round reduced to -195.4 ps on six endpoints
+(runs/prop_top/closure.rst, ECO with the branches balanced on the routed
+wires). The last full `signoff` run of `prop_top` is
 still that of top-route-3 (RTL before the closure changes, SIGNOFF FAIL,
 runs/prop_top/signoff.rst). Each open item is listed in signoff/pending.
 
