@@ -77,7 +77,9 @@ proc eco_named_nets {block message} {
 
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
+# The delay cells serve hold repair alone. Left free for repair_design, they became long-wire buffers: an HB1xp67
+# drove 27 fF at 522 ps of slew into scan_pipe_in_q[23] (top-route-5 ECO, setup -226.6 ps).
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
@@ -119,7 +121,10 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
       source $::env(ECO_REPAIR_TCL)
     }
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin [expr {$hold_margin + 2}]
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin [expr {$hold_margin + 2}]
+    set_dont_use $delay_cells
   }
 
   # LEGALIZATION

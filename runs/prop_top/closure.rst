@@ -516,6 +516,8 @@ The stage's own lines (eight threads)::
     [INFO FLW-0912] eco: round 1, 1941 cells added, resized or moved, 3295 nets to route again
     [INFO FLW-0910] eco: round 1, extracted, setup 35, hold 15, slew 39, capacitance 6; worst setup -506.6 ps, hold -40.7 ps
     [INFO FLW-0910] eco: round 2, extracted, setup 6, hold 10, slew 19, capacitance 1; worst setup -195.4 ps, hold -12.5 ps
+    [INFO FLW-0910] eco: round 3, extracted, setup 4, hold 10, slew 10, capacitance 1; worst setup -226.6 ps, hold -12.8 ps
+    [INFO FLW-0910] eco: written after round 3, extracted, setup 4, hold 10, slew 10, capacitance 1; worst setup -226.6 ps, hold -12.8 ps
 
 .. list-table:: Rounds of the ECO
    :header-rows: 1
@@ -538,10 +540,42 @@ The stage's own lines (eight threads)::
      - 53 cells resized on port paths, setup and slew repair; 236 nets
      - 2,017 after the first iteration, 2 left
      - 68 min
+   * - 3
+     - one cell resized on a port path, setup, slew and hold repair;
+       66 nets
+     - 1,169 after the first iteration, 2 left
+     - 64 min
 
 Each detailed route of the top takes 25 to 33 minutes for its first
 iteration over the whole die, however few nets changed (54 in round 0),
 and round 1's many resized cells, moved by legalization where they grew
 by one or two sites, left 15,660 violations to clear. Round 1's reroute
 also made a setup miss of -506.6 ps on 35 endpoints, which the repair of
-round 2 reduced to -195.4 ps.
+round 2 reduced to -195.4 ps and round 3 left at -226.6 ps.
+
+The written database has 34,981 standard cells (own count without taps,
+fill and decap; 2,885 of them named as hold buffers), under the limit of
+36,000. The worst setup path, timed on the stage's own extraction (own
+probe), runs from ``scan_in[23]`` into ``scan_pipe_in_q[23]`` through a
+chain of repair buffers whose last one is a delay cell::
+
+    1   13.1   89.4   45.5 1281.1 ^ wire33673/Y (BUFx2_ASAP7_75t_L)
+    1    0.8   12.7   42.4 1323.5 ^ wire33911/Y (BUFx4f_ASAP7_75t_SL)
+    1   27.1  521.8  204.4 1527.9 ^ wire33927/Y (HB1xp67_ASAP7_75t_L)
+              548.8   67.2 1595.0 ^ scan_pipe_in_q[23]$_DFF_P_/D (DFFHQNx3_ASAP7_75t_SL)
+                           -228.9   slack (VIOLATED)
+
+``wire33927`` is a long-wire buffer of ``repair_design``, and it is an
+HB1xp67 because the ECO freed the two delay cells for hold repair before
+all of its repairs, so ``repair_design`` took the weakest buffer for a
+27 fF wire; the same pin heads the slew list (548.8 ps against 320 ps)
+and the capacitance miss (27.2 fF against 23.0 fF). The input-port sizing
+does not reach this chain: it walks from the port through cells of one
+load and checks the slew it makes. ``eco.tcl`` now frees the delay cells
+only around the hold repair, after ``repair_design`` and the setup
+repair. That change has not run yet; the database above was made by the
+ECO of commit 8728078.
+
+A round at the top costs about an hour, nearly all of it detailed
+routing, so three rounds and the stage's reports took about four hours
+on eight threads.
