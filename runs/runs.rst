@@ -238,3 +238,19 @@ Each row names the commit whose files made it.
      - 0 after detailed route; sign-off routing passes
      - 34,558 cells, 4,819 um2 (own count and sign-off, routed)
      - `top closure run <prop_top/closure.rst>`_
+   * - top-route-5 eco
+     - prop_top, top-route-5's routed database through the ECO of
+       8728078: branches balanced on the routed wires and via stacks
+       (round 0), input-port cells resized for hold, then the flow's
+       repair (rounds 1 to 3)
+     - 8728078
+     - ECO written after three repair rounds (about an hour each, eight
+       threads); sign-off not complete in this record
+     - -226.6 (flow, SS, the ECO's own extraction; 4 endpoints,
+       ``scan_pipe_in_q`` behind an HB1xp67 long-wire buffer)
+     - not read
+     - -12.8 (flow, 10 endpoints; 931 before the ECO)
+     - 0
+     - 2 (M2 spacing to ``u_tile1``) after each repair round's route
+     - 34,981 cells (own count)
+     - `top closure run <prop_top/closure.rst>`_

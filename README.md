@@ -35,12 +35,14 @@ leaves, so its database is not adopted (its one round ran more than 45
 minutes without reaching its end). A second ECO of the same database
 (commit 8728078: clock branches balanced on the routed wires, the missing
 via stacks added beside an SRAM edge, input-port hold repaired by
-resizing the cells already on each port's path) took hold from 931 to 10
-flow endpoints and slew from 199 to 19 pins in three rounds of about an
-hour each, but its first repair round's reroute left a setup miss that
-its second round reduced to -195.4 ps on six endpoints
-(runs/prop_top/closure.rst, ECO with the branches balanced on the routed
-wires). The last full `signoff` run of `prop_top` is
+resizing the cells already on each port's path) took the flow's hold
+endpoints from 931 to 10 and slew from 199 to 10 pins in three repair
+rounds of about an hour each, with 34,981 cells, but its repair had used
+a delay cell as a long-wire buffer into a scan pipeline register, which
+leaves setup at -226.6 ps on four endpoints (flow, the ECO's own
+extraction; runs/prop_top/closure.rst, ECO with the branches balanced on
+the routed wires). The ECO now frees the delay cells only for hold
+repair, a change that has not run yet. The last full `signoff` run of `prop_top` is
 still that of top-route-3 (RTL before the closure changes, SIGNOFF FAIL,
 runs/prop_top/signoff.rst). Each open item is listed in signoff/pending.
 
@@ -58,13 +60,13 @@ with its commit. Placement and global-route figures use estimated wires.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same database at 924cf0c |
-| compute clock, top | 1.0 GHz at SS with OCV | routed, before the ECO (sign-off): setup -30.2 ps at SS (2 endpoints), hold -66.9 ps at SS, -33.3 ps at FF (813 and 805 input-port endpoints); flat: setup -30.2 ps at SS, hold -95.1 ps at SS and -46.0 ps at FF. Last full sign-off: setup -26.3 ps, hold passes (top-route-3 after its ECO, 61e61f7) | top-route-5, 924cf0c |
+| compute clock, top | 1.0 GHz at SS with OCV | after the second ECO (flow, its own extraction, 8728078): setup -226.6 ps on 4 endpoints, hold -12.8 ps on 10, slew 10 pins. Routed, before the ECO (sign-off): setup -30.2 ps at SS (2 endpoints), hold -66.9 ps at SS, -33.3 ps at FF (813 and 805 input-port endpoints); flat: setup -30.2 ps at SS, hold -95.1 ps at SS and -46.0 ps at FF. Last full sign-off: setup -26.3 ps, hold passes (top-route-3 after its ECO, 61e61f7) | top-route-5, 924cf0c |
 | tile latency | fixed, at most 36 cycles | 33 cycles, equal in every instance | tile bench, top bench |
 | plane rate | 160 cycles a plane | 160 (`plane_cycles`, 16-plane workload) | top bench `workload` |
 | bit-exact results | reference model | every beat of every bench run | both benches |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI, b32f063 |
 | tile cells | about 24,000 (limit 48,000) | 26,584 after synthesis, 29,288 routed | tile-route-1; rebuilt at 924cf0c |
-| top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 34,558 routed before the ECO (own count without taps, fill and decap; sign-off size passes), of which 2,675 hold buffers from the tree and global route; the ECO's hold repair would add 2,771 (top-route-3: 40,917 final) | top-route-5, 924cf0c |
+| top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 34,981 after the second ECO (top-route-5 eco, 8728078), 34,558 routed before the ECO (own count without taps, fill and decap; sign-off size passes), of which 2,675 hold buffers from the tree and global route; the ECO's hold repair would add 2,771 (top-route-3: 40,917 final) | top-route-5, 924cf0c |
 | tile utilization | 58% at start | 57.8% at the floorplan, 61.9% routed (own script) | tile-route-1 |
 | top utilization | 50% | 50.1% at the floorplan, 50.5% routed, core 372.2 x 570.8 um (own script) | top-route-5, 924cf0c |
 | SLVT share | at most 28% a level | tile 4.0%, top 11.6% routed before the ECO (own script) | tile-route-1; top-route-5, 924cf0c |
@@ -132,7 +134,8 @@ Closed:
   in flow/prop_tile/abstract with their accuracy against flat timing
   (optimistic for setup by up to 153 ps at SS, so the boundary is judged
   flat), the slice report (runs/prop_tile/slices.rst) and the
-  integration notes (doc/integration.rst), which describe top-route-3;
+  integration notes (doc/integration.rst), which describe the routed top
+  of top-route-5 before its ECO;
 - the top's designed clock distribution (`clock_trunk.tcl`,
   `cts_repair.tcl`; specification, Clocks and scan;
   runs/prop_top/clock_tree.rst) and the edge bump columns, run with the
@@ -145,30 +148,32 @@ Closed:
 Open (signoff/pending lists each with its figure):
 
 - the top of the current RTL and clock scripts (run top-route-5) is
-  routed clean, but its ECO, a full sign-off run (drc, lvs and the
-  benches on the layout) and the scan shift simulation on its netlist
-  have not run; sign-off before the ECO leaves setup (-30.2 ps at SS, two
-  scan pipeline endpoints), hold at the stream input ports (-66.9 ps at
-  SS, 813 endpoints), 196 slew misses, port skew (69.3 ps at SS) and
-  clock slew (73.4 ps at nine scan pipeline registers) open;
-- the routed tree is 48 ps faster at SS than the estimate on which
-  `cts_repair.tcl` balanced its branches, so the input-port branches
-  lost their 20 ps lead and the result branch is clocked up to 69 ps
-  early; neither the placement estimate nor a global route predicts
-  the routed branches within the 50 ps window, so the branches are next
-  to be balanced on the routed database in the ECO's clock edits
-  (closure record);
-- hold buffers stay far above the 1,000 aimed at (2,675 in the routed
-  top; the ECO's hold repair would add 2,771 and pass the cell limit);
+  routed clean and has been through its second ECO (top-route-5 eco,
+  commit 8728078), which balanced the clock branches on the routed
+  wires, added the missing via stacks and repaired input-port hold by
+  resizing; on the ECO's own extraction setup misses by 226.6 ps on four
+  scan pipeline endpoints behind a delay cell that the ECO's slew repair
+  used as a long-wire buffer, hold by 12.8 ps on ten endpoints and slew
+  on ten pins, and two M2 spacing markers to `u_tile1` were left by each
+  repair round's route. The fix (delay cells only for hold repair) is in
+  `flow/common/eco.tcl` and has not run. Sign-off and our own checks on
+  this ECO's database were started at the end of the session and are not
+  in this record; the last sign-off figures of top-route-5 are those
+  before the ECO (setup -30.2 ps, hold -66.9 ps at SS on 813 input-port
+  endpoints, 196 slew misses, port skew 69.3 ps, clock slew 73.4 ps);
+- the top's ECO round costs about an hour, nearly all of it detailed
+  routing of the whole top, so three rounds take about four hours;
+- hold buffers stay far above the 1,000 aimed at (2,885 named hold
+  buffers after the second ECO, which added 139 and resized 1,442 cells
+  on the input ports' paths instead of inserting 2,771);
 - the drop: sign-off's figures at a tile's single current node are a
-  `tool:` row; over the top's own cells VSS reads 1.95% on one row
-  segment beside a plane SRAM (every other 50 um square at most 1.24%);
-- the ECO stage's first round at the top ran more than 45 minutes and
-  did not reach its end in the session (its detailed route revisits the
-  whole top), and a second round has not run at either level;
-- our own checks on the routed top that fail: flat timing (the same
-  input-port hold and pipeline setup paths) and the port registers'
-  clock arrivals (68.7 ps from the mean at SS against 30 ps).
+  `tool:` row; over the top's own cells VSS read 1.95% before the ECO on
+  one row segment whose missing via stacks the ECO has added, not yet
+  measured again;
+- our own checks on the routed top before the ECO that fail: flat timing
+  (the same input-port hold and pipeline setup paths) and the port
+  registers' clock arrivals (68.7 ps from the mean at SS against 30 ps);
+- release 1.0 waits for the top's closure.
 
 ## Building and testing
 
