@@ -579,3 +579,77 @@ ECO of commit 8728078.
 A round at the top costs about an hour, nearly all of it detailed
 routing, so three rounds and the stage's reports took about four hours
 on eight threads.
+
+Sign-off on the ECO's database
+------------------------------
+
+Sign-off ran on the ECO's database (stage eco) with every layout check
+except ``drc`` and ``lvs``, on eight cores. ``drc`` and ``lvs`` ran beside
+it in a run of their own and had not finished when this record was
+written, and ``routing``, ``antenna``, ``levels`` and ``goals`` had not
+reported yet. It passes ``size``, ``structure``, ``equiv``, ``crossings``,
+``placement``, ``parasitics``, ``power``, ``corners``, ``grid``,
+``macros``, ``constrained``, ``exceptions`` and ``sdc``. Port skew now
+passes at SS, TT and FF. The rest is open::
+
+    OPEN  slack        32 of 36 items passed
+            fail setup/func/SS: -0.23031 ns (at least 0), scan_in[23] to scan_pipe_in_q[23]$_DFF_P_/D; 4 of 18105 endpoints miss
+            fail hold/func/SS: -0.010795 ns (at least 0), s_wf_tdata[215] to u_wf_fill.in_data_q[215]$_DFF_P_/D; 6 of 18099 endpoints miss
+            fail setup/func/TT: -0.011398 ns (at least 0), scan_in[23] to scan_pipe_in_q[23]$_DFF_P_/D; 1 of 18105 endpoints miss
+            fail hold/shift/SS: -0.010795 ns (at least 0), s_wf_tdata[215] to u_wf_fill.in_data_q[215]$_DFF_P_/D; 6 of 18099 endpoints miss
+    OPEN  electrical   1 of 13 items passed
+            fail slew/func/SS: 7 pins over; worst scan_pipe_in_q[23]$_DFF_P_/D 0.5488 ns (at most 0.32), wire33927/Y 0.5218 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst wire33927/Y 27.08 fF (at most 23.04)
+            fail slew/func/FF: 4 pins over; worst place29871/A 0.3265 ns (at most 0.32), clkbuf_leaf_13_clk_gated_14/A 0.323 ns (at most 0.32)
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 88.309 ps (at most 60), scan_pipe_out_tile_q[4]$_DFF_P_/CLK; 8 of 5093 pins over
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 1.8936 % (at most 1.6), 13.3 mV at u_tile7 (280.962, 527.793)
+            fail drop/VSS: 2.1161 % (at most 1.6), 14.8 mV at u_tile0 (280.962, 41.649)
+
+.. list-table:: Sign-off before and after the second ECO
+   :header-rows: 1
+
+   * - figure
+     - top-route-5 routed, before its ECO
+     - after the second ECO
+   * - setup, func SS
+     - -30.2 ps, 2 endpoints
+     - -230.3 ps, 4 endpoints (behind the HB1xp67 long-wire buffer)
+   * - hold, worst of SS, TT and FF
+     - -66.9 ps at SS, 813 endpoints
+     - -10.8 ps at SS, 6 endpoints; TT and FF pass
+   * - slew over 0.32 ns at SS
+     - 196 pins
+     - 7 pins
+   * - port skew at SS, TT, FF (limit 50 ps)
+     - 69.3, 55.5, 55.0 ps
+     - passes at all three
+   * - clock pins over 60 ps at TT
+     - 9 (73.4 ps)
+     - 8 (88.3 ps, ``scan_pipe_out_tile_q[4]``)
+   * - drop at a tile's node, VDD and VSS
+     - 1.89%, 2.12%
+     - 1.89%, 2.12% (``tool:`` row)
+   * - standard cells (own count)
+     - 34,558
+     - 34,981
+
+The clock slew miss sits on a leaf net of the scan bands that the branch
+edits did not touch. The ``tool:`` row for VDD at the tiles gives the
+same figure as before the ECO, since the tiles' single current node did
+not change.
+
+Own checks on the ECO's database: SLVT share and utilization pass;
+port-register clocks lie within 45.6 ps of the mean at SS and 38.6 ps at
+FF (68.7 and 55.3 ps before), against the specification's 30 ps (fail,
+47 and 75 registers over); flat timing fails in ``func`` at SS (setup
+-177.6 ps on the same scan pipeline path, hold -50.3 ps at
+``u_wf_fill.in_data_q[215]``) and at FF (hold -5.6 ps,
+``u_mux.mux_zst_q[739]`` into ``u_tile5``), and in ``shift`` at FF (hold
+-5.6 ps, the same path), and passes ``shift`` at SS; hold inside a tile
+is +7.0 ps at FF. Flat timing reads the ECO's own SPEF, not sign-off's,
+which is why its hold figure at SS differs from sign-off's. The scan
+shift simulation on the ECO's netlist passes all 37 chains (run by its
+command directly, because ``make top-scan-shift`` would now rebuild the
+ECO with the changed ``eco.tcl``).

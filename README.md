@@ -35,18 +35,18 @@ leaves, so its database is not adopted (its one round ran more than 45
 minutes without reaching its end). A second ECO of the same database
 (commit 8728078: clock branches balanced on the routed wires, the missing
 via stacks added beside an SRAM edge, input-port hold repaired by
-resizing the cells already on each port's path) took the flow's hold
-endpoints from 931 to 10 and slew from 199 to 10 pins in three repair
-rounds of about an hour each, with 34,981 cells, but its repair had used
-a delay cell as a long-wire buffer into a scan pipeline register, which
-leaves setup at -226.6 ps on four endpoints (flow, the ECO's own
-extraction; runs/prop_top/closure.rst, ECO with the branches balanced on
-the routed wires). The ECO now frees the delay cells only for hold
-repair, a change that has not run yet. The last full `signoff` run of `prop_top` is
+resizing the cells already on each port's path) brought port skew within
+sign-off's window at every corner, hold to -10.8 ps on six endpoints and
+slew to seven pins, with 34,981 cells, but its repair had used a delay
+cell as a long-wire buffer into a scan pipeline register, which leaves
+setup at -230.3 ps on four endpoints (sign-off without drc and lvs;
+runs/prop_top/closure.rst, Sign-off on the ECO's database). The ECO now
+frees the delay cells only for hold repair, a change that has not run
+yet. The last full `signoff` run of `prop_top` is
 still that of top-route-3 (RTL before the closure changes, SIGNOFF FAIL,
 runs/prop_top/signoff.rst). Each open item is listed in signoff/pending.
 
-![prop_top routed (run top-route-5, before its ECO)](runs/prop_top/routed.png)
+![prop_top routed (run top-route-5 after its second ECO)](runs/prop_top/routed.png)
 
 The RTL was frozen at commit 1b3f144 (specification, opening section);
 the changes after it are listed there with the report lines that called
@@ -60,7 +60,7 @@ with its commit. Placement and global-route figures use estimated wires.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same database at 924cf0c |
-| compute clock, top | 1.0 GHz at SS with OCV | after the second ECO (flow, its own extraction, 8728078): setup -226.6 ps on 4 endpoints, hold -12.8 ps on 10, slew 10 pins. Routed, before the ECO (sign-off): setup -30.2 ps at SS (2 endpoints), hold -66.9 ps at SS, -33.3 ps at FF (813 and 805 input-port endpoints); flat: setup -30.2 ps at SS, hold -95.1 ps at SS and -46.0 ps at FF. Last full sign-off: setup -26.3 ps, hold passes (top-route-3 after its ECO, 61e61f7) | top-route-5, 924cf0c |
+| compute clock, top | 1.0 GHz at SS with OCV | after the second ECO (sign-off at stage eco without drc and lvs, 8728078): setup -230.3 ps at SS on 4 endpoints behind a delay cell used as a long-wire buffer, hold -10.8 ps at SS on 6, TT and FF hold pass; flat: setup -177.6 ps, hold -50.3 ps at SS and -5.6 ps at FF. Routed, before the ECO (sign-off): setup -30.2 ps at SS (2 endpoints), hold -66.9 ps at SS, -33.3 ps at FF (813 and 805 input-port endpoints); flat: setup -30.2 ps at SS, hold -95.1 ps at SS and -46.0 ps at FF. Last full sign-off: setup -26.3 ps, hold passes (top-route-3 after its ECO, 61e61f7) | top-route-5, 924cf0c |
 | tile latency | fixed, at most 36 cycles | 33 cycles, equal in every instance | tile bench, top bench |
 | plane rate | 160 cycles a plane | 160 (`plane_cycles`, 16-plane workload) | top bench `workload` |
 | bit-exact results | reference model | every beat of every bench run | both benches |
@@ -70,11 +70,11 @@ with its commit. Placement and global-route figures use estimated wires.
 | tile utilization | 58% at start | 57.8% at the floorplan, 61.9% routed (own script) | tile-route-1 |
 | top utilization | 50% | 50.1% at the floorplan, 50.5% routed, core 372.2 x 570.8 um (own script) | top-route-5, 924cf0c |
 | SLVT share | at most 28% a level | tile 4.0%, top 11.6% routed before the ECO (own script) | tile-route-1; top-route-5, 924cf0c |
-| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk 68.7 ps at SS, 55.3 ps at FF (fail; sign-off's 50 ps window: 69.3 ps at SS, 55.0 ps at FF), hclk within 15.6 ps (own script, routed before the ECO); top-route-3: 182.4 ps at SS | tile-route-1; top-route-5, 924cf0c |
+| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the second ECO 45.6 ps at SS, 38.6 ps at FF (fail against 30 ps; sign-off's 50 ps port-skew window passes at SS, TT and FF); before it 68.7 ps at SS, 55.3 ps at FF (fail; sign-off's 50 ps window: 69.3 ps at SS, 55.0 ps at FF), hclk within 15.6 ps (own script, routed before the ECO); top-route-3: 182.4 ps at SS | tile-route-1; top-route-5, 924cf0c |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
 | static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top (sign-off, routed before the ECO) 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` row); own check with the tiles spread: VDD 1.09% over the top's cells (pass) and 0.68% at the tiles, VSS 1.95% over the top's cells (fail, one row segment beside a plane SRAM; elsewhere at most 1.24%) and 0.62% at the tiles; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5, 924cf0c |
 | routing, DRC, LVS | clean | tile clean; top-route-5 routed without a violation and passes sign-off's routing check, drc and lvs not yet run on it; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5, 924cf0c; top-route-3 |
-| flat timing | both levels met together | routed before the ECO: `func` setup -30.2 ps and hold -95.1 ps at SS, hold -46.0 ps at FF; `shift` hold -2.1 ps at SS, -14.3 ps at FF (fail); hold inside a tile +7.0 ps at FF | top-route-5, 924cf0c |
+| flat timing | both levels met together | after the second ECO: `func` setup -177.6 ps and hold -50.3 ps at SS, hold -5.6 ps at FF, `shift` hold -5.6 ps at FF (fail), `shift` SS passes; routed before the ECO: `func` setup -30.2 ps and hold -95.1 ps at SS, hold -46.0 ps at FF; `shift` hold -2.1 ps at SS, -14.3 ps at FF (fail); hold inside a tile +7.0 ps at FF | top-route-5, 924cf0c |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
 the synthesized netlist with scan flops:
@@ -151,16 +151,17 @@ Open (signoff/pending lists each with its figure):
   routed clean and has been through its second ECO (top-route-5 eco,
   commit 8728078), which balanced the clock branches on the routed
   wires, added the missing via stacks and repaired input-port hold by
-  resizing; on the ECO's own extraction setup misses by 226.6 ps on four
-  scan pipeline endpoints behind a delay cell that the ECO's slew repair
-  used as a long-wire buffer, hold by 12.8 ps on ten endpoints and slew
-  on ten pins, and two M2 spacing markers to `u_tile1` were left by each
-  repair round's route. The fix (delay cells only for hold repair) is in
-  `flow/common/eco.tcl` and has not run. Sign-off and our own checks on
-  this ECO's database were started at the end of the session and are not
-  in this record; the last sign-off figures of top-route-5 are those
-  before the ECO (setup -30.2 ps, hold -66.9 ps at SS on 813 input-port
-  endpoints, 196 slew misses, port skew 69.3 ps, clock slew 73.4 ps);
+  resizing. Sign-off on its database (without drc and lvs, which were
+  still running, and without routing, antenna, levels and goals, which
+  had not reported) passes port skew at SS, TT and FF and leaves open
+  setup -230.3 ps at SS on four scan pipeline endpoints behind a delay
+  cell that the ECO's slew repair used as a long-wire buffer, hold
+  -10.8 ps at SS on six input-port endpoints, slew on seven pins, clock
+  slew 88.3 ps at eight scan-band clock pins, and the drop at a tile's
+  node. The fix (delay cells only for hold repair) is in
+  `flow/common/eco.tcl` and has not run. Each repair round's route also
+  left two M2 spacing markers of one net against `u_tile1`, which drc
+  has not yet judged;
 - the top's ECO round costs about an hour, nearly all of it detailed
   routing of the whole top, so three rounds take about four hours;
 - hold buffers stay far above the 1,000 aimed at (2,885 named hold
@@ -170,9 +171,12 @@ Open (signoff/pending lists each with its figure):
   `tool:` row; over the top's own cells VSS read 1.95% before the ECO on
   one row segment whose missing via stacks the ECO has added, not yet
   measured again;
-- our own checks on the routed top before the ECO that fail: flat timing
-  (the same input-port hold and pipeline setup paths) and the port
-  registers' clock arrivals (68.7 ps from the mean at SS against 30 ps);
+- our own checks on the ECO's database that fail: flat timing (the same
+  scan pipeline setup path, input-port hold at SS, one hold path into
+  `u_tile5` at FF) and the port registers' clock arrivals (45.6 ps from
+  the mean at SS against 30 ps); the scan shift simulation passes all 37
+  chains on the ECO's netlist, and the drop check with the tiles spread
+  has not yet run on it;
 - release 1.0 waits for the top's closure.
 
 ## Building and testing
