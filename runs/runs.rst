@@ -245,11 +245,12 @@ Each row names the commit whose files made it.
        repair (rounds 1 to 3)
      - 8728078
      - ECO written after three repair rounds (about an hour each, eight
-       threads); sign-off not complete in this record
-     - -226.6 (flow, SS, the ECO's own extraction; 4 endpoints,
-       ``scan_pipe_in_q`` behind an HB1xp67 long-wire buffer)
+       threads); sign-off at stage eco without drc and lvs, which had not
+       finished when recorded
+     - -230.3 (sign-off, SS; 4 endpoints, ``scan_pipe_in_q`` behind an
+       HB1xp67 long-wire buffer)
      - not read
-     - -12.8 (flow, 10 endpoints; 931 before the ECO)
+     - -10.8 (sign-off, SS, 6 endpoints; TT and FF pass)
      - 0
      - 2 (M2 spacing to ``u_tile1``) after each repair round's route
      - 34,981 cells (own count)
