@@ -635,6 +635,16 @@ passes at SS, TT and FF. The rest is open::
      - 34,558
      - 34,981
 
+The run of ``drc`` and ``lvs`` reported ``lvs`` before the record was
+closed, and it fails where it passed on top-route-3::
+
+    FAIL  lvs          6 of 7 items passed, 626 s
+            fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 at 357.954 165.897 um, on M2 at 214.314 205.317 um, on M2 at 2.856 265.797 um, on M2 at 2.856 267.723 um, on M2 at 9.114 327.897 um and 5 more
+
+The cause has not been read yet: the ten M2 shapes lie in the database
+but not in the stream, and neither the stream-out step nor the shapes
+that the ECO made there have been examined. ``drc`` had not reported.
+
 The clock slew miss sits on a leaf net of the scan bands that the branch
 edits did not touch. The ``tool:`` row for VDD at the tiles gives the
 same figure as before the ECO, since the tiles' single current node did

@@ -161,7 +161,8 @@ Open (signoff/pending lists each with its figure):
   node. The fix (delay cells only for hold repair) is in
   `flow/common/eco.tcl` and has not run. Each repair round's route also
   left two M2 spacing markers of one net against `u_tile1`, which drc
-  has not yet judged;
+  has not yet judged, and lvs fails on ten M2 shapes of the database
+  that are missing from the GDS (cause not yet read);
 - the top's ECO round costs about an hour, nearly all of it detailed
   routing of the whole top, so three rounds take about four hours;
 - hold buffers stay far above the 1,000 aimed at (2,885 named hold
