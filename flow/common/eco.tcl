@@ -84,6 +84,48 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 
+# repair_timing -hold leaves a few endpoints in every round (RSZ-0064): after the second top ECO, hold missed by 12.8 ps
+# at 10 input registers whose paths kept 214 ps of setup slack. A delay cell ahead of each such data pin mends it,
+# where the pin keeps setup_room (ps) of setup slack; the cell is the smallest whose delay at the slow corner covers
+# the miss (the LVT SS Liberty gives HB1xp67 21 ps, HB2xp67 31 ps and HB3xp67 42 ps rising, at 10 ps of input slew
+# and 1 fF). At most 200 pins a round: more means a cause that a delay cell should not hide, and they are left to the
+# report.
+proc eco_hold_leftovers {hold_margin setup_room prefix} {
+  set block [ord::get_db_block]
+  # The path ends go stale once the netlist changes, so the pins and their slack are taken first.
+  set misses [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
+    -endpoint_path_count 1] { list [$path_end pin] [sta::time_sta_ui [$path_end slack]] }]
+  set mended 0
+  foreach miss $misses {
+    lassign $miss pin hold
+    set cells [get_cells -quiet -of_objects $pin]
+    if {![llength $cells]} continue
+    set setup [get_property $pin slack_max]
+    set need [expr {$hold_margin - $hold}]
+    if {![string is double -strict $setup] || $setup - $need < $setup_room} {
+      utl::info FLW 916 [format "eco: hold %.1f ps at %s left, setup slack %s ps" $hold [get_full_name $pin] $setup]
+      continue
+    }
+    # The cell is put in by odb (insert_buffer -load_pins crashed here, signal 11): it takes the data pin onto a net
+    # of its own, beside the register.
+    set cell [expr {$need <= 15 ? "HB1xp67_ASAP7_75t_L" : $need <= 25 ? "HB2xp67_ASAP7_75t_L" : "HB3xp67_ASAP7_75t_L"}]
+    set inst [sta::sta_to_db_inst [lindex $cells 0]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set name ${prefix}_[incr mended]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set load_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $load_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 918 [format "eco: %s before %s, hold %.1f ps, setup slack %.1f ps" $cell [get_full_name $pin] $hold $setup]
+  }
+  utl::info FLW 917 "eco: [llength $misses] hold endpoints under the margin after repair, $mended given a delay cell"
+}
+
 # The platform's rules hold one process corner, so a single extraction is read at slow and at fast, and only the
 # libraries tell the corners apart. Sign-off's SS and FF files are that same extraction.
 define_process_corner -ext_model_index 0 X
@@ -124,6 +166,7 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin [expr {$hold_margin + 2}]
+    eco_hold_leftovers [expr {$hold_margin + 2}] [expr {$setup_margin + 60}] eco_hold_r$round
     set_dont_use $delay_cells
   }
 
@@ -197,6 +240,19 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
     global_route -end_incremental
   }
 
+  # OUTPUT
+  # extract_parasitics drops the router's patches from the wires: written after it, the database of the second top
+  # ECO failed sign-off's routing check with 23,425 M2 min-area markers. So each round writes its database, filled,
+  # before extraction, as ORFS writes 6_final before its own; the last round's is the one that stays, and the timing
+  # after it is that database's. The parasitics of the round before are dropped first, as ORFS writes none.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  foreach net [$block getNets] {
+    $net destroyParasitics
+  }
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
   # EXTRACTION AND TIMING
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $extracted
@@ -216,14 +272,5 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
   }
 }
 
-# FILL AND OUTPUT
-# The extracted RC network is dropped from the database, which is written without parasitics as ORFS writes its
-# own. The timing of the last round stands, because fill changes no signal net.
-filler_placement $::env(FILL_CELLS)
-global_connect
-foreach net [$block getNets] {
-  $net destroyParasitics
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-eco_summary "written after round [expr {min($round, $rounds)}], extracted" [eco_failures $hold_margin]
+# The database of the last round was written ahead of its extraction.
+eco_summary "written after round [expr {min($round, $rounds)}], extracted" $failures
