@@ -663,3 +663,46 @@ which is why its hold figure at SS differs from sign-off's. The scan
 shift simulation on the ECO's netlist passes all 37 chains (run by its
 command directly, because ``make top-scan-shift`` would now rebuild the
 ECO with the changed ``eco.tcl``).
+
+The layout run reported ``routing`` and ``levels`` after that record
+(``goals`` errs in any run without the bench, which measures its
+``bench_plane_cycles``)::
+
+    FAIL  routing      4 of 19 items passed, 1987 s
+            fail rules/Min_Area/M2: 23425 in .../routing/violations.txt: _00010_ at 212.409 431.649 um, ...
+            fail rules/Min_Area/M3: 2407 in .../routing/violations.txt
+            fail rules/Corner_Spacing/M2: 732, M3: 2545, M4: 2189, M5: 446, M6: 12, M7: 2
+            fail rules/Lef58EolKeepOut/M3: 15; Lef58SpacingEndOfLine/M2: 1, M3: 5; Metal_Spacing/M3: 5
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    PASS  levels       1 of 1 items passed
+
+The routing on the routed top before the ECO passed the same check. The
+ECO had written its database after its last in-stage extraction, and
+OpenRCX's extraction rewrites each net's wire without the router's
+patches (the small rectangles that the router adds to meet minimum area),
+so the written wires lacked them. The same rewrite is the likely cause of
+the ten M2 shapes that ``lvs`` found in the database and not in the GDS:
+the DEF of that database holds wires with odd segments, such as
+``VIA23 ( 357741 * 0 )`` on a net beside the first of them, but this has
+not been traced shape by shape. ``eco.tcl`` (commit c2257fa) now writes
+each round's database, filled, before that round's extraction, as ORFS
+writes its final database before its own extraction, so the database
+that stays is the last round's, and the timing after it is that
+database's. The ``drc`` run was cut off by the session's end before it
+reported.
+
+Hold leftovers
+--------------
+
+The ten hold endpoints that the flow's hold repair left in the last round
+(-12.8 ps in the flow's timing, -10.8 ps at six in sign-off's) are stream
+input registers and scan pipeline registers with more than 180 ps of
+setup slack. ``eco.tcl`` now gives each such data pin a delay cell after
+the hold repair, by odb (``insert_buffer -load_pins`` stopped with signal
+11 on this database), where the pin keeps the setup margin plus 60 ps;
+the cell is the smallest of HB1xp67, HB2xp67 and HB3xp67 whose delay at
+SS covers the miss. Tried on the ECO's database with sign-off's
+parasitics, without routing (own probe): the ten endpoints under 5 ps got
+nine HB1xp67 and one HB2xp67. The probe's timing after the edit is not a
+figure: the cut nets keep their old parasitics and the new ones have
+none, until the round's reroute and extraction.
