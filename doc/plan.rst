@@ -888,7 +888,11 @@ Clocks and scan
   any hold buffers of earlier repairs go up the order BUFx2, HB1xp67,
   HB2xp67, HB3xp67, HB4xp67 while their registers keep 20 ps of setup
   slack and the slew stays under the ECO's slew target. No cell is added.
-  The flow's hold repair takes what is left.
+  The flow's hold repair takes what is left. A chain whose registers
+  keep the hold margin but miss 20 ps of setup goes down the same order,
+  as far as hold allows: hold buffers that an earlier round put on a
+  port's path can be left with more than 100 ps of hold slack once the
+  nets around them are routed (third top ECO, ``scan_in[25]``).
 - No clock gate takes its enable from a port, or from logic that a port
   drives in the same cycle. Such an enable must settle before the gate's
   own clock edge, which comes ahead of the registers behind it, so the

@@ -11,8 +11,18 @@ read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+# PARASITICS
+# Read with extraction alone, a net that the repair makes has no parasitics until the next extraction, so the repair
+# takes it for a wire of no length and sizes its driver for the pins alone: in the third top ECO, round 1's
+# repair_design drove 21 fF with a BUFx2 and its hold repair drove 30 fF with an HB2xp67 (591 ps of slew once routed,
+# setup -367.1 ps). A placement estimate for every net, with the extraction read over it, leaves each extracted net
+# as it was and gives the nets that the repair makes, or whose driver it changes, an estimate.
+proc eco_read_parasitics {slow fast} {
+  estimate_parasitics -placement
+  read_spef -corner slow $slow
+  read_spef -corner fast $fast
+}
+eco_read_parasitics $::env(ECO_PARASITICS)/SS.spef $::env(ECO_PARASITICS)/FF.spef
 
 # WHAT FAILS
 # ECO_HOLD_MARGIN (ps, default 0) asks for hold slack beyond sign-off's.
@@ -256,8 +266,7 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
   # EXTRACTION AND TIMING
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $extracted
-  read_spef -corner slow $extracted
-  read_spef -corner fast $extracted
+  eco_read_parasitics $extracted $extracted
   set previous [eco_count $failures]
   set failures [eco_failures $hold_margin]
   eco_summary "round $round, extracted" $failures

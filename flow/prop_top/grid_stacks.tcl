@@ -1,4 +1,5 @@
-# Via stacks from the followpin rails to the M5 straps where the grid left them out (ECO_GRID_TCL of the top's ECO).
+# Via stacks from the followpin rails to the M5 straps where the grid left them out, and the ends of the widened M8
+# and M9 straps (ECO_GRID_TCL of the top's ECO).
 #
 # pdngen leaves out the stack where a rail ends within the keep-out beside an SRAM edge. On the routed top of run
 # top-route-5 the VSS rail at y 338.04 um under u_prv1.u_ram reaches the straps only at x 49.9 um, so the cells up to
@@ -140,3 +141,58 @@ foreach addition $additions index [lsearch -all $additions *] {
   incr added
 }
 utl::info FLW 960 "grid_stacks: [llength $additions] rail and strap crossings without a stack, $added stacks added"
+
+# STRAP ENDS
+# plane_straps.tcl widens each M8 and M9 strap where it crosses an edge strip or a plane-buffer column, clipped to the
+# strip. The edge strips end at the core's edge, 9 nm inside the ends of the M9 straps (1.080 and 571.860 um against
+# 1.071 and 571.869 um), so each widened strap leaves a step of 9 nm at both its ends, which sign-off's drc reads as
+# M9.L.1 (minimum feature length 40 nm): four markers at y 1.08 um on the third top ECO of top-route-5, in the windows
+# that its run drew. A widened shape whose end lies less than 40 nm from the end of the strap that it widens is
+# drawn again to that end. No signal routes on M8 or M9.
+set feature [expr {round(0.040 * $dbu)}]
+set aligned 0
+set redraw {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set straps {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9}} continue
+      lappend straps $box
+    }
+    foreach wide $straps {
+      set layer [$wide getTechLayer]
+      set upright [expr {[$layer getName] eq "M9"}]
+      lassign [grid_shape_box $wide] wx0 wy0 wx1 wy1
+      foreach narrow $straps {
+        if {$narrow eq $wide || [$narrow getTechLayer] ne $layer} continue
+        lassign [grid_shape_box $narrow] nx0 ny0 nx1 ny1
+        if {$upright} {
+          # same centre line, the narrow strap inside the wide shape's width
+          if {$nx0 + $nx1 != $wx0 + $wx1 || $nx1 - $nx0 >= $wx1 - $wx0} continue
+          set ends [list $wy0 $ny0 $wy1 $ny1]
+        } else {
+          if {$ny0 + $ny1 != $wy0 + $wy1 || $ny1 - $ny0 >= $wy1 - $wy0} continue
+          set ends [list $wx0 $nx0 $wx1 $nx1]
+        }
+        lassign $ends low narrow_low high narrow_high
+        set new_low [expr {$low != $narrow_low && abs($low - $narrow_low) < $feature ? $narrow_low : $low}]
+        set new_high [expr {$high != $narrow_high && abs($high - $narrow_high) < $feature ? $narrow_high : $high}]
+        if {$new_low == $low && $new_high == $high} continue
+        if {$upright} {
+          lappend redraw [list $swire $wide $layer $wx0 $new_low $wx1 $new_high]
+        } else {
+          lappend redraw [list $swire $wide $layer $new_low $wy0 $new_high $wy1]
+        }
+        break
+      }
+    }
+  }
+}
+# The shapes are drawn again once all are found, so that no shape is read after it is gone.
+foreach entry $redraw {
+  lassign $entry swire old layer x0 y0 x1 y1
+  odb::dbSBox_destroy $old
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+  incr aligned
+}
+utl::info FLW 963 "grid_stacks: $aligned widened M8 and M9 shapes drawn again to the ends of their straps"

@@ -11,7 +11,9 @@
 # same width or up to two sites wider), until the registers that the chain feeds reach the ECO's hold margin. A size
 # is kept only while those registers keep ECO_SETUP_MARGIN of setup slack and the slew at the cell's output and at
 # the registers stays 20 ps under the limit that the ECO's repair_design works to. No cell or net is added, so the
-# routed parasitics of every net stay valid for the timing here. What this leaves is the flow's hold repair's.
+# routed parasitics of every net stay valid for the timing here. What this leaves is the flow's hold repair's. A chain
+# whose registers keep the hold margin but miss ECO_SETUP_MARGIN of setup is sized down the same order instead, as far
+# as hold allows.
 
 namespace eval ::port_hold {}
 
@@ -64,6 +66,7 @@ proc ::port_hold::size_order {master} {
   return [lsearch -exact $order $master]
 }
 set candidates {}
+set setup_candidates {}
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach term [[ord::get_db_block] getBTerms] {
   if {[$term getIoType] ne "INPUT" || [$term getName] in $clock_ports || [$term getNet] eq "NULL"} continue
@@ -82,6 +85,8 @@ foreach term [[ord::get_db_block] getBTerms] {
   if {![llength $registers]} continue
   if {[::port_hold::worst $registers slack_min] < $port_hold_margin} {
     lappend candidates [list $chain $registers]
+  } elseif {[::port_hold::worst $registers slack_max] < $port_setup_margin} {
+    lappend setup_candidates [list $chain $registers]
   }
 }
 
@@ -119,3 +124,37 @@ foreach entry $candidates {
 }
 utl::info FLW 950 "port_hold: [llength $candidates] input ports ahead of registers under $port_hold_margin ps of hold;\
   cells resized to [join [lmap {size count} $resized { list $count $size }] {, }]; $short ports still under the margin"
+
+# SETUP ON THE SAME CHAINS
+# A chain whose registers miss setup by the ECO's margin while they keep the hold margin gives delay back, each cell
+# in turn from the port down to the smallest size of the same order that still keeps hold: in the third top ECO,
+# scan_in[25] reached scan_pipe_in_q[25] through four HB2xp67 and a BUFx2 that round 1's hold repair had put on the
+# port's path, and missed setup by 100.3 ps after round 2.
+set order {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set shrunk {}
+set late 0
+foreach entry $setup_candidates {
+  lassign $entry chain loads
+  foreach inst $chain {
+    set original [get_property $inst ref_name]
+    set chosen $original
+    foreach size [lrange $order 0 [expr {[::port_hold::size_order $original] - 1}]] {
+      replace_cell $inst $size
+      if {[::port_hold::worst $loads slack_min] >= $port_hold_margin} {
+        set chosen $size
+        break
+      }
+    }
+    replace_cell $inst $chosen
+    if {$chosen ne $original} {
+      dict incr shrunk $chosen
+    }
+    if {[::port_hold::worst $loads slack_max] >= $port_setup_margin} break
+  }
+  if {[::port_hold::worst $loads slack_max] < $port_setup_margin} {
+    incr late
+  }
+}
+utl::info FLW 951 "port_hold: [llength $setup_candidates] input ports ahead of registers under $port_setup_margin ps of\
+  setup with hold met; cells resized down to [join [lmap {size count} $shrunk { list $count $size }] {, }];\
+  $late ports still under the setup margin"
