@@ -175,7 +175,10 @@ run tile-route-1 and the top of run top-route-3, the tile's own drop plus
 the own check's worst drop at the tile parts is 1.06% on VDD and 0.99% on
 VSS, against the specification's 2%. On the routed top of run
 top-route-5 (before its ECO) the same sum is 0.68% + 0.39% = 1.07% on VDD
-and 0.62% + 0.39% = 1.01% on VSS, against 2%.
+and 0.62% + 0.39% = 1.01% on VSS, against 2%, and it is the same after
+the third ECO (0.675% and 0.621% at the tile parts; over the top's own
+cells 1.09% on VDD and 1.24% on VSS, where the VSS row segment beside
+``u_prv1.u_ram`` read 1.95% before the ECO added its via stacks).
 
 signoff 1.6d behaves the same once the tile's power is given to it. It
 no longer takes that power by itself: without an entry for ``prop_tile``
@@ -186,7 +189,8 @@ VDD and 1.13% on VSS, both at top cells, with none of the tiles' 148 mW
 in the grid. With the entry (18.47 mW, now in signoff/prop_top.toml) the
 same database reads 1.92% on VDD at ``u_tile7`` and 2.23% on VSS at
 ``u_tile0``, at the tile nodes as before, and the routed top of
-top-route-5 reads 1.89% and 2.12% at the same nodes. The entry stays, since a grid
+top-route-5 reads 1.89% and 2.12% at the same nodes, before its ECOs and
+after the third. The entry stays, since a grid
 without the tiles' current is not the design's.
 
 ``ir_top.tcl`` cuts each tile, in a scratch copy of the final database,

@@ -12,21 +12,23 @@ These notes describe the top of run top-route-5 (flow files of commit
 924cf0c) and the tile of run tile-route-1 (commit b4e37a0). The tile
 gives SIGNOFF PASS, and its rebuild at 924cf0c gave the same final
 database. The top of top-route-5 came out of detailed routing with no
-DRC violation. Its figures below are those of the routed top before its
-ECO, from sign-off at stage base (every layout check except ``drc`` and
-``lvs``, without the bench checks) and from our own checks on the same
-database. An ECO of top-route-5 is in progress, which balances the clock
-branches on the routed wires, adds via stacks beside the SRAM edges and
-repairs hold at the input ports by resizing the cells on each port's
-path, and its figures will replace those of the routed top before the
-ECO once it has been signed off.
+DRC violation and has been through its third ECO (commit c2257fa), which
+balances the clock branches on the routed wires, adds via stacks beside
+the SRAM edges, resizes the cells on each input port's path for hold and
+then repairs in rounds. A full sign-off run on the ECO's database gave
+SIGNOFF FAIL (routing and drc fail on one and four markers; setup,
+slew, clock slew and the drop are open); its misses are listed at the
+end. Unless a figure names the third ECO, the figures below are still
+those of the routed top before its ECOs, from sign-off at stage base
+(every layout check except ``drc`` and ``lvs``, without the bench
+checks) and from our own checks on that database; the ECOs changed the
+clock branches by up to about 50 ps, so the clock figures below move with
+them and are to be measured again on the database that is signed off.
 
-No full sign-off run has been made on top-route-5, so its DRC, LVS and
-bench results are not known yet. Where top-route-5 has no figure, we give
-that of run top-route-3 after its ECO (flow files of commit 61e61f7, RTL
-before the changes after freeze) and name that run. Top-route-3 was the
-last top judged by a full sign-off run, which gave SIGNOFF FAIL. The
-top's open misses are listed at the end.
+Where top-route-5 has no figure, we give that of run top-route-3 after
+its ECO (flow files of commit 61e61f7, RTL before the changes after
+freeze) and name that run. The hand-off views of ``make handoff`` are
+still those of top-route-3.
 
 Port lists, the register map and the stream formats are in the interface
 description (Caruaru-PROP interface, Top ports, Register map and Stream
@@ -574,8 +576,9 @@ previous-wavefield SRAM ``u_prv1.u_ram`` and ends beside the plane SRAM
 ``u_plane3.u_ram``. The grid leaves out the via stacks next to the
 SRAM's lower edge, so the row's VSS rail reaches the M5 straps only at
 x 49.9 um and its cells up to x 70 um are fed through 20 um of M1 and M2
-rail. The ECO in progress adds the missing stacks (Caruaru-PROP
-specification, The top). The edge bump columns removed the west-edge VSS
+rail. The ECOs added the missing stacks (Caruaru-PROP specification,
+The top); after the third ECO the top's own cells read at most 1.24% on
+VSS. The edge bump columns removed the west-edge VSS
 miss of top-route-3 (1.76%).
 
 Hand-off views
@@ -584,8 +587,9 @@ Hand-off views
 ``make handoff`` copies the views of both levels into
 ``build/handoff/prop_top`` and ``build/handoff/prop_tile``, each from its
 level's ECO database. The tile's come from that of tile-route-1, the
-database that its full sign-off run judged. The ECO of top-route-5 has
-not finished, so top-route-5 has no hand-off views yet. The top's views
+database that its full sign-off run judged. The views have not been
+written from the third ECO's database of top-route-5, so top-route-5 has
+no hand-off views yet. The top's views
 built so far come from the ECO database of top-route-3.
 
 .. list-table::
@@ -676,12 +680,14 @@ were not compared (Tile timing abstracts at SS and FF).
 Open misses
 -----------
 
-signoff/pending lists these items for the top of top-route-5, routed and
-before its ECO. The tile has none. Most of them come from the routed
-clock tree, which runs 48 ps faster at SS than the estimate on which its
-branches were padded, and not by the same share in each branch. The
-input-port branches lost their 20 ps lead, and the result branch is
-clocked early (Top closure run (top-route-5), Where the tree parted).
+signoff/pending lists these items for the top of top-route-5 after its
+third ECO (commit c2257fa, full sign-off run; Top closure run
+(top-route-5), Third ECO). The tile has none. Most of the timing and
+slew misses come from one cause in the ECO: a net that a repair round
+makes has no parasitics until the next extraction, so the repair sizes
+its driver for a wire of no length, and the last round has no round
+after it. The ECO's scripts now give such nets an estimate, and redraw
+the grid shapes behind the drc markers; those changes have not run.
 
 .. list-table::
    :header-rows: 1
@@ -689,56 +695,53 @@ clocked early (Top closure run (top-route-5), Where the tree parted).
    * - item
      - figure
    * - ``prop_top:slack``
-     - setup -30.2 ps in ``func`` at SS on 2 of 18,105 endpoints
-       (``scan_pipe_in_q[26]`` into ``scan_pipe_in_tile_q[26]``). Hold
-       misses in both modes on 813 of 18,099 endpoints at SS, worst
-       -66.9 ps (``s_wf_tdata[219]`` into ``u_wf_fill.in_data_q[219]``),
-       863 at TT (-43.5 ps) and 805 at FF (-33.3 ps). Every one of them
-       runs from a stream input port into its input register, and the
-       input registers lie up to 43 ps after the reference register at
-       469.2 ps.
+     - setup -244.6 ps in ``func`` at SS and -42.8 ps at TT on 1 of
+       18,105 endpoints (``scan_in[28]`` into ``scan_pipe_in_q[28]``).
+       Hold passes at SS, TT and FF in both modes.
    * - ``prop_top:electrical``
-     - 196 pins over the 0.32 ns slew limit at SS, 61 at TT and 40 at FF,
-       in both modes, worst 0.446 ns at SS (``_19632_/A1``)
+     - 4 pins over the 0.32 ns slew limit at SS, 2 at TT and 5 at FF, in
+       both modes, worst 0.412 ns at SS (``eco_hold_r3_1/A``); capacitance
+       passes
+   * - ``prop_top:routing``
+     - one M2 spacing marker between ``u_mdl_b1.u_ram`` and a signal net
+       at 13.061 358.335 um
+   * - ``prop_top:drc``
+     - M9.L.1 (minimum feature length) 4 times at y 1.08 um, 9 nm steps at
+       the ends of the widened M9 straps over the west edge strip, in the
+       441 of 2,204 windows that the run drew; the same steps lie at the
+       top end and over the east strip
    * - ``prop_top:clocks``
-     - ``clk`` port skew 69.3 ps at SS (``u_result.res_out_q[19]`` at
-       399.9 ps against a mean of 469.2 ps, 55 of 1,120 port registers
-       over), 55.5 ps at TT and 55.0 ps at FF (``scan_pipe_in_q[26]``
-       late, 9 over) against 50 ps, and clock slew 73.4 ps at TT on 9 of
-       5,093 clock pins (``scan_pipe_out_tile_q[4]``) against 60 ps
+     - port skew passes at SS, TT and FF; clock slew 80.5 ps at TT on 9
+       of 5,093 clock pins (``scan_pipe_out_tile_q[4]``) against 60 ps
    * - ``prop_top:ir:drop/VDD``
      - 1.89% (13.3 mV at ``u_tile7``) against 1.6% at a tile's single
        current node, listed as a fault of the analysis. The top's own
        cells read at most 1.09% (7.6 mV). The own check gives 0.68% at
        the tiles and 1.09% over the top's cells and SRAMs.
    * - ``prop_top:ir:drop/VSS``
-     - 2.12% (14.8 mV at ``u_tile0``) against 1.6% at a tile's node, and
-       1.95% (13.7 mV) over the top's own cells on the row segment beside
-       a plane SRAM, which fails on its own. The own check gives 0.62% at
-       the tiles.
+     - 2.12% (14.8 mV at ``u_tile0``) against 1.6% at a tile's node, the same fault
+       of the analysis. The top's own cells read at most 1.24% (8.7 mV).
+       The own check gives 0.62% at the tiles and 1.24% over the top's
+       cells and SRAMs.
    * - ``flat_timing``
-     - ``func`` setup -30.2 ps at SS on the same scan pipeline path, hold
-       -95.1 ps at SS (``s_wf_tdata[219]``) and -46.0 ps at FF
-       (``s_mdl_tdata[176]``). ``shift`` hold -2.1 ps at SS and -14.3 ps
-       at FF. Hold inside a tile +7.0 ps at FF.
+     - on the ECO's own extraction, ``func`` setup -191.6 ps at SS on the
+       same scan pipeline path, hold -18.6 ps at SS (``scan_in[13]``,
+       which sign-off passes on its own extraction) and -5.3 ps at FF
+       (``u_mux.mux_zst_q[743]`` into ``u_tile5``); ``shift`` hold
+       -5.3 ps at FF on the same path. Hold inside a tile +7.0 ps at FF.
    * - ``clock_latency_ports``
-     - ``clk`` port registers within 68.7 ps of the mean at SS (215 of
-       1,122 beyond 30 ps) and 55.3 ps at FF (56 of 1,122), own script.
-       ``hclk`` lies within 15.6 ps, the tile within 22.8 ps at SS and
-       15.5 ps at FF.
+     - ``clk`` port registers within 45.8 ps of the mean at SS (51 of
+       1,122 beyond 30 ps) and 38.6 ps at FF (89), own script. ``hclk``
+       lies within 15.4 ps, the tile within 22.8 ps at SS and 15.5 ps at
+       FF.
    * - ``top_cells``
-     - 34,558 standard cells against the ceiling of 36,000 (sign-off's
-       size check passes), 2,675 of them hold buffers from the tree's
-       repair and global route, far above the 1,000 aimed at. The ECO
-       round already run on this database inserted 2,771 more hold
-       buffers, which would pass the ceiling, so its database is not
-       adopted.
+     - 35,031 standard cells against the ceiling of 36,000 (sign-off's
+       size check passes), 2,933 of them named hold buffers and 17 delay
+       cells of the ECO, far above the 1,000 aimed at.
    * - ``top_eco_rounds``
-     - that ECO round repaired 3,068 cells, and its detailed route of
-       5,975 changed nets visits the whole top and had not ended after
-       more than 45 minutes. A second round has not run at either level.
+     - a round of the top's ECO takes 42 to 57 minutes on twelve threads
+       (3 h 28 min for the stage), nearly all of it detailed routing.
    * - ``top_route_5``
-     - the current RTL and clock scripts are routed, and signed off before
-       the ECO only in part (stage base, without ``drc``, ``lvs`` and the
-       benches). The ECO, a full sign-off run and our own checks on the
-       ECO's database are still to run.
+     - the current RTL and clock scripts are routed and through the third
+       ECO with a full sign-off run; the ECO changes that followed it have
+       not run.

@@ -252,6 +252,28 @@ Each row names the commit whose files made it.
      - not read
      - -10.8 (sign-off, SS, 6 endpoints; TT and FF pass)
      - 0
-     - 2 (M2 spacing to ``u_tile1``) after each repair round's route
+     - 2 (M2 spacing to ``u_tile1``) after each repair round's route;
+       sign-off routing fails (23,425 M2 min-area markers: the written
+       wires had lost their patches to extraction), lvs fails (10 M2
+       shapes)
      - 34,981 cells (own count)
+     - `top closure run <prop_top/closure.rst>`_
+   * - top-route-5 eco3
+     - prop_top, top-route-5's routed database through the ECO of
+       c2257fa: as top-route-5 eco, with the delay cells only for hold
+       repair, each round's database written before its extraction, and
+       a delay cell for each hold endpoint that repair left (twelve
+       threads)
+     - c2257fa
+     - ECO written after round 3 (42, 57, 52 and 45 minutes a round), GDS;
+       full sign-off run (SIGNOFF FAIL: routing, drc; open: slack,
+       electrical, clocks, ir)
+     - -244.6 (sign-off, SS; 1 endpoint, ``scan_pipe_in_q[28]`` behind a
+       hold buffer sized for a net of no length)
+     - -244.6 (sign-off)
+     - +4.8 (sign-off; passes at SS, TT and FF)
+     - 0
+     - routing 1 (M2 spacing at an SRAM pin); drc 4 (M9.L.1 at the
+       widened edge-strip straps' ends); lvs passes
+     - 4,887 (sign-off); 35,031 cells (own count)
      - `top closure run <prop_top/closure.rst>`_

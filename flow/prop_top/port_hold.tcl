@@ -128,8 +128,8 @@ utl::info FLW 950 "port_hold: [llength $candidates] input ports ahead of registe
 # SETUP ON THE SAME CHAINS
 # A chain whose registers miss setup by the ECO's margin while they keep the hold margin gives delay back, each cell
 # in turn from the port down to the smallest size of the same order that still keeps hold: in the third top ECO,
-# scan_in[25] reached scan_pipe_in_q[25] through four HB2xp67 and a BUFx2 that round 1's hold repair had put on the
-# port's path, and missed setup by 100.3 ps after round 2.
+# scan_in[25] reached scan_pipe_in_q[25] through six hold buffers, four of them HB2xp67 that round 1's hold repair had
+# put on the port's path, and missed setup by 100.3 ps after round 2 with 128.7 ps of hold slack.
 set order {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set shrunk {}
 set late 0

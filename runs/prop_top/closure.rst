@@ -706,3 +706,239 @@ parasitics, without routing (own probe): the ten endpoints under 5 ps got
 nine HB1xp67 and one HB2xp67. The probe's timing after the edit is not a
 figure: the cut nets keep their old parasitics and the new ones have
 none, until the round's reroute and extraction.
+
+Third ECO (commit c2257fa)
+--------------------------
+
+``make top-eco TOP_ROUTE_CORES=12`` on the routed top of top-route-5 (run
+top-route-5 eco3),
+with the two changes above and the delay cells kept for hold repair
+(commit 436b2df), on twelve threads. The flow's log, with its own
+extraction after each round::
+
+    eco: before, setup 2, hold 931, slew 199, capacitance 0; worst setup -30.2 ps, hold -66.2 ps
+    eco: round 0, 22 cells added, resized or moved, 54 nets to route again
+    eco: round 0, extracted, setup 0, hold 880, slew 199, capacitance 0; worst setup 23.1 ps, hold -53.3 ps
+    eco: round 0 took 2503 s
+    port_hold: 924 input ports ahead of registers under 5.0 ps of hold; cells resized to 89 HB1xp67, 304 HB3xp67, 856 HB4xp67, 193 HB2xp67; 32 ports still under the margin
+    RSZ-0038 Inserted 171 buffers in 316 nets.  RSZ-0032 Inserted 213 hold buffers.
+    eco: 15 hold endpoints under the margin after repair, 15 given a delay cell
+    eco: round 1, 1966 cells added, resized or moved, 3339 nets to route again
+    eco: round 1, extracted, setup 24, hold 3, slew 11, capacitance 1; worst setup -367.1 ps, hold -8.4 ps
+    eco: round 1 took 3437 s
+    eco: round 2, 115 cells added, resized or moved, 210 nets to route again
+    eco: round 2, extracted, setup 4, hold 1, slew 4, capacitance 0; worst setup -100.4 ps, hold -9.1 ps
+    eco: round 2 took 3136 s
+    eco: round 3, 35 cells added, resized or moved, 51 nets to route again
+    eco: round 3, extracted, setup 1, hold 1, slew 7, capacitance 0; worst setup -242.8 ps, hold 3.0 ps
+    eco: round 3 took 2691 s
+    eco: round 3 did not reduce the failures (9 to 9), not converging, so no further round runs
+    eco: written after round 3, extracted, setup 1, hold 1, slew 7, capacitance 0; worst setup -242.8 ps, hold 3.0 ps
+
+The stage took 3 hours 28 minutes, with sign-off's extraction of the
+routed top before it and the final report and the GDS after it.
+
+On twelve threads instead of eight a round took 42 to 57 minutes instead
+of 49 to 68 (second ECO); the first iteration of the detailed route,
+which covers the whole top, took 19 and 18 minutes in rounds 0 and 1
+instead of 25 to 33.
+
+Why round 1 made new setup misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round 1's setup repair found no setup miss to repair (no RSZ-0094 line
+in its log), and after its reroute 24 endpoints missed, by up to
+367.1 ps. Read on round 1's written database with its own extraction
+(own probe), the worst path runs from ``scan_in[20]`` through five
+HB2xp67 hold buffers, ``wire33677`` (a BUFx2 that round 1's
+``repair_design`` added, 21.3 fF) and ``hold33682`` (an HB2xp67 that
+round 1's hold repair added, 30.3 fF of wire to
+``scan_pipe_in_q[20]``, 591 ps of slew). Both cells drive nets that the
+round made. The ECO times with extraction alone, and a net that the
+repair makes has no parasitics until the next extraction, so the repair
+takes it for a wire of no length and sizes its driver for the pins
+alone. The same mechanism made the HB1xp67 long-wire buffer of the
+second ECO: keeping the delay cells from ``repair_design`` removed that
+symptom, not the cause.
+
+A probe on the same database (repair without routing) compared two ways
+of reading parasitics before ``repair_design``:
+
+.. list-table:: Round 1's database, repaired without routing (own probe)
+   :header-rows: 1
+
+   * - parasitics
+     - ``net33677`` (``hold33682`` to the register) after repair
+     - worst setup after ``repair_design``
+   * - extraction only (as the ECO)
+     - 29.7 fF (extracted), BUFx2 driving it, 206 ps slew
+     - -165.8 ps
+   * - placement estimate for every net, then the extraction read over it
+     - 13.7 fF (re-estimated, because the repair resized its driver)
+     - -23.4 ps (on the estimate)
+
+With the estimate read first, the extraction still stands for every net
+that the repair leaves alone (the probe read the same slew and slack as
+with extraction only), and nets that the repair makes get an estimate
+instead of nothing; but a net whose driver the repair resizes loses its
+extraction for an estimate, which was half the routed capacitance on
+``net33677``. This is the change for the next ECO, not yet made.
+
+What round 2 left
+~~~~~~~~~~~~~~~~~
+
+On round 2's database (own probe): the worst setup path,
+``scan_in[25]`` to ``scan_pipe_in_q[25]`` (-100.3 ps), runs through four
+HB2xp67 hold buffers that round 1's hold repair put on the port's path,
+two hold buffers from before the ECO (a BUFx2 and an HB2xp67), and two
+BUFx2 long-wire buffers of the ECO's repair that drive 16 and 28 fF; the register is clocked 45.6 ps before the reference
+register that the port's budget counts from. ``scan_pipe_in_tile_q[20]``
+(-64.2 ps) is a register-to-register path across the die through two
+such BUFx2 long-wire buffers (28 fF each, 141 and 133 ps). The slew that
+stays over the limit is in two places that ``repair_design`` does not
+mend: ``place29871/A`` (333.9 ps), at the end of a 144 um vertical wire
+(39.6 fF) from a BUFx16f that is already the strongest buffer, and three
+leaf clock buffers of ``clk_gated_14`` (up to 323.2 ps at their inputs),
+whose upper net drives 16 leaf buffers spread over 70 um by 90 um
+(63 to 72 fF) from one BUFx12f; the tree builder made that net, and the
+ECO's clock edits do not split nets.
+
+What round 3 left
+~~~~~~~~~~~~~~~~~
+
+The one setup miss of the written database (own probe on it, with the
+flow's extraction) is ``scan_in[28]`` to ``scan_pipe_in_q[28]``
+(-242.8 ps): round 3's hold repair put an HB2xp67 (``hold33953``) on a
+net that it made, which routed to 17.8 fF and 346.7 ps of slew, ahead of
+``eco_hold_r1_12``, the delay cell that round 1 gave the register. It is
+the mechanism of round 1 again, in the last round, which has no round
+after it to repair what it made. The delay cells that the ECO put ahead
+of hold leftovers (``eco_hold_r1_*``, ``eco_hold_r3_1``) sit beside
+their registers, at the end of the wires that reach them, so the two
+slowest slew pins of the database are their inputs (``eco_hold_r3_1/A``
+411.8 ps, ``eco_hold_r1_12/A`` 366.3 ps at SS), behind drivers that the
+same rounds' hold repair sized for nets of no length.
+
+Full sign-off on the third ECO's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/prop_top.toml -j 10 --record`` (every check, both
+modes, signoff 1.6d) on the third ECO's database and GDS, flow files of
+commit c2257fa, 43 minutes on ten cores. Verdict::
+
+    SIGNOFF FAIL prop_top (not signed off): 22 passed; failed: routing, drc, lvs; open: ir, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+``lvs`` failed only on its pending row from the second ECO, which no
+longer applied (``fail pending/*: nothing fails under the pending row
+prop_top:lvs``): all seven of its own items passed, ``gds/wires``
+included, so the ten M2 shapes of the second ECO were the extraction's.
+The row is gone. The other failures::
+
+    FAIL  routing      4 of 5 items passed, 2219 s
+            fail rules/Metal_Spacing/M2: 1: inst:u_mdl_b1.u_ram and net26676 at 13.061 358.335 um
+    FAIL  drc          3 of 4 items passed, 2565 s
+            fail rule/M9.L.1: 4 of 'Minimum feature length of M9 : 40nm' at (2.28, 1.08), (3.88, 1.08), (7.28, 1.08) and 1 more
+            note: the deck ran on 441 of the die's 2204 windows; --seed draws others
+    OPEN  slack        34 of 36 items passed
+            fail setup/func/SS: -0.24457 ns, scan_in[28] to scan_pipe_in_q[28]$_DFF_P_/D; 1 of 18105 endpoints miss
+            fail setup/func/TT: -0.042828 ns, scan_in[28] to scan_pipe_in_q[28]$_DFF_P_/D; 1 of 18105 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst eco_hold_r3_1/A 0.4118 ns (at most 0.32), eco_hold_r1_12/A 0.3663 ns
+            fail slew/func/TT: 2 pins over; worst eco_hold_r3_1/A 0.4067 ns, place29871/A 0.3254 ns
+            fail slew/func/FF: 5 pins over; worst eco_hold_r3_1/A 0.4041 ns, place29871/A 0.3265 ns
+            (the same in shift)
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 80.537 ps (at most 60), scan_pipe_out_tile_q[4]$_DFF_P_/CLK; 9 of 5093 pins over
+            (the same in shift)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 1.8936 % (at most 1.6), 13.3 mV at u_tile7 (280.962, 527.793)
+            fail drop/VSS: 2.116 % (at most 1.6), 14.8 mV at u_tile0 (280.962, 41.649)
+
+Passing: lock, size, structure, crossings, placement, design, equiv,
+grid, bench, parasitics, corners, coverage, rtl, gatesim, power,
+mutants, constrained, exceptions, sdc, macros, levels and goals. Hold
+passes at SS, TT and FF in both modes, and port skew at SS, TT and FF.
+
+The routing marker is one of the three with which round 3's detailed
+route ended, all M2 spacing against the pins of ``u_mdl_b1.u_ram``. The
+drc markers come from the grid, not from the ECO: ``plane_straps.tcl``
+widens each M9 strap over the edge strips with a shape clipped to the
+strip, the strip ends at the core's edge (y 1.080 um) and the strap at
+1.071 um, so each widened strap ends in a 9 nm step (the markers lie at
+x 2.28, 3.88, 7.28 and 8.88 um, the edges of the 1.6 um straps at x 3.08
+and 8.08 um inside their 3.2 um widened shapes). The drc run draws 441
+of 2,204 windows, so the same steps at the top end and at the east strip
+were not in its sample. ``grid_stacks.tcl``, which the ECO's round 0
+runs, now draws those shapes again to their straps' ends (ten shapes on
+this database, own probe, after which a second pass finds none); it has
+not run through an ECO. ``plane_straps.tcl`` itself is left as it is,
+since a change there would rebuild the top from its floorplan.
+
+.. list-table:: Sign-off before and after the third ECO
+   :header-rows: 1
+
+   * - figure
+     - routed, before the ECOs
+     - second ECO (8728078)
+     - third ECO (c2257fa, full run)
+   * - setup, func SS
+     - -30.2 ps, 2 endpoints
+     - -230.3 ps, 4 endpoints
+     - -244.6 ps, 1 endpoint (-42.8 ps at TT)
+   * - hold, worst of SS, TT and FF
+     - -66.9 ps at SS, 813 endpoints
+     - -10.8 ps at SS, 6 endpoints
+     - passes at every corner
+   * - slew over 0.32 ns at SS
+     - 196 pins
+     - 7 pins
+     - 4 pins (2 at TT, 5 at FF)
+   * - port skew at SS, TT, FF (limit 50 ps)
+     - 69.3, 55.5, 55.0 ps
+     - passes
+     - passes
+   * - clock pins over 60 ps at TT
+     - 9 (73.4 ps)
+     - 8 (88.3 ps)
+     - 9 (80.5 ps)
+   * - routing check
+     - passes
+     - 23,425 M2 min-area markers and others (patches dropped)
+     - 1 M2 spacing marker at an SRAM pin
+   * - lvs
+     - not run
+     - 10 M2 shapes missing from the GDS
+     - passes
+   * - drc (441 windows)
+     - not run
+     - not finished
+     - 4 M9.L.1 markers (grid)
+   * - drop at a tile's node, VDD and VSS
+     - 1.89%, 2.12%
+     - 1.89%, 2.12%
+     - 1.89%, 2.12% (``tool:`` row for VDD)
+   * - standard cells (own count)
+     - 34,558
+     - 34,981
+     - 35,031
+
+Own checks on the third ECO's database: SLVT share 12.0% and utilization
+50.6% pass; port-register clocks lie within 45.8 ps of the mean at SS
+(51 of 1,122 over 30 ps) and 38.6 ps at FF (89 over), hclk within
+15.4 ps (fail against 30 ps); flat timing on the ECO's own extraction
+fails in ``func`` at SS (setup -191.6 ps on the same scan pipeline path,
+hold -18.6 ps, ``scan_in[13]`` to ``scan_pipe_in_q[13]``, where sign-off
+on its own extraction passes hold) and at FF (hold -5.3 ps,
+``u_mux.mux_zst_q[743]`` into ``u_tile5``), in ``shift`` at FF (the same
+path), and passes ``shift`` at SS; hold inside a tile +7.0 ps at FF. The
+scan shift simulation on the ECO's netlist passes all 37 chains
+(``make top-scan-shift``). The drop check with the tiles spread passes
+(``make check-ir-top``): VDD 1.090% over the top's cells and SRAMs
+(``clk_pad_279``) and 0.675% at the tiles, VSS 1.242% over the top's cells
+(``place23230``) and 0.621% at the tiles. The row segment beside
+``u_prv1.u_ram`` that read 1.95% on VSS before the ECOs no longer leads:
+the sign-off run's own voltage report reads at most 8.68 mV (1.240%) on
+VSS and 7.63 mV (1.089%) on VDD over the top's own cells, so both of its
+drop failures lie at the tiles' single current nodes, and
+``prop_top:ir:drop/VSS`` is now a ``tool:`` row like VDD's.

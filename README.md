@@ -17,36 +17,36 @@ abstracts name, with the same sign-off figures as run tile-route-1
 
 `prop_top` is not signed off. Its current design (run top-route-5: the
 RTL changed after freeze, the designed clock trunk with a tap per region,
-the edge bump columns; flow files of commit 924cf0c) is routed without a
-DRC violation. Sign-off on that routed database before its ECO (stage
-base, every layout check but drc and lvs; runs/prop_top/closure.rst)
-passes size, equivalence, structure, crossings, grid, routing, power,
-corners, parasitics and the constraint checks, and leaves open: setup
--30.2 ps at SS on two scan pipeline endpoints, hold -66.9 ps at SS on
-813 stream input-port endpoints, 196 slew misses, port skew of 69.3 ps
-at SS against 50 ps, clock slew of 73.4 ps at nine scan pipeline
-registers, and the drop (1.89% VDD and 2.12% VSS, both at a tile's
-single current node, a `tool:` row; over the top's own cells 1.09% and
-1.95%, the VSS figure on one row segment). The routed tree runs 48 ps
-faster than the estimate its branches were balanced on, so the input
-branches lost their hold lead and the result branch is early; the ECO's
-hold repair would then need 2,771 buffers, more than the cell limit
-leaves, so its database is not adopted (its one round ran more than 45
-minutes without reaching its end). A second ECO of the same database
-(commit 8728078: clock branches balanced on the routed wires, the missing
-via stacks added beside an SRAM edge, input-port hold repaired by
-resizing the cells already on each port's path) brought port skew within
-sign-off's window at every corner, hold to -10.8 ps on six endpoints and
-slew to seven pins, with 34,981 cells, but its repair had used a delay
-cell as a long-wire buffer into a scan pipeline register, which leaves
-setup at -230.3 ps on four endpoints (sign-off without drc and lvs;
-runs/prop_top/closure.rst, Sign-off on the ECO's database). The ECO now
-frees the delay cells only for hold repair, a change that has not run
-yet. The last full `signoff` run of `prop_top` is
-still that of top-route-3 (RTL before the closure changes, SIGNOFF FAIL,
-runs/prop_top/signoff.rst). Each open item is listed in signoff/pending.
+the edge bump columns; flow files of commit 924cf0c) came out of
+detailed routing with no violation in the router's own check and has
+been through its third ECO (commit c2257fa,
+`make top-eco`): a round that balances the clock branches on their
+routed wires and adds the via stacks that the grid left out beside an
+SRAM edge, then three repair rounds that resize the cells on each input
+port's path for hold before the flow's repair, each round rerouted,
+extracted and timed inside the stage. The full `signoff` run on its
+database gives SIGNOFF FAIL (runs/prop_top/closure.rst, Third ECO). It
+passes lvs, port skew at
+SS, TT and FF, hold at every corner in both modes, the benches,
+coverage, mutants, gate-level simulation, equivalence, structure,
+crossings, grid, power and the constraint checks, and leaves open: setup
+-244.6 ps at SS and -42.8 ps at TT on one scan pipeline endpoint, slew on
+four to five pins a corner, clock slew of 80.5 ps at nine scan-band
+clock pins, and the drop (1.89% VDD and 2.12% VSS at a tile's single
+current node, `tool:` rows; the top's own cells read 1.09% and 1.24%).
+It fails routing on one M2 spacing marker that the ECO's last detailed route left at an SRAM's
+pins, and drc on four M9 steps of 9 nm at the ends of the grid's
+widened edge-strip straps (a fault of the grid script, which the ECO's
+grid edits now mend; not yet run). The setup miss and most slew
+misses come from one cause in the ECO: a net that a round's repair makes
+has no parasitics until the next extraction, so the repair sizes its
+driver for a wire of no length, and the last round has no round after it
+to mend what it made. `flow/common/eco.tcl` now gives such nets a
+placement estimate, and the input ports' paths are sized down for setup
+where hold allows; neither change has run yet. Each open item is listed
+in signoff/pending.
 
-![prop_top routed (run top-route-5 after its second ECO)](runs/prop_top/routed.png)
+![prop_top routed (run top-route-5 after its third ECO)](runs/prop_top/routed.png)
 
 The RTL was frozen at commit 1b3f144 (specification, opening section);
 the changes after it are listed there with the report lines that called
@@ -60,21 +60,21 @@ with its commit. Placement and global-route figures use estimated wires.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same database at 924cf0c |
-| compute clock, top | 1.0 GHz at SS with OCV | after the second ECO (sign-off at stage eco without drc and lvs, 8728078): setup -230.3 ps at SS on 4 endpoints behind a delay cell used as a long-wire buffer, hold -10.8 ps at SS on 6, TT and FF hold pass; flat: setup -177.6 ps, hold -50.3 ps at SS and -5.6 ps at FF. Routed, before the ECO (sign-off): setup -30.2 ps at SS (2 endpoints), hold -66.9 ps at SS, -33.3 ps at FF (813 and 805 input-port endpoints); flat: setup -30.2 ps at SS, hold -95.1 ps at SS and -46.0 ps at FF. Last full sign-off: setup -26.3 ps, hold passes (top-route-3 after its ECO, 61e61f7) | top-route-5, 924cf0c |
+| compute clock, top | 1.0 GHz at SS with OCV | after the third ECO (full sign-off, c2257fa): setup -244.6 ps at SS and -42.8 ps at TT on one endpoint (`scan_pipe_in_q[28]`, behind a hold buffer that the last round sized for a net of no length), hold passes at SS, TT and FF in both modes; flat (the ECO's own extraction): setup -191.6 ps and hold -18.6 ps at SS, hold -5.3 ps at FF into a tile. Second ECO (8728078): setup -230.3 ps, hold -10.8 ps at SS. Routed, before the ECOs: setup -30.2 ps, hold -66.9 ps at SS (813 input-port endpoints). Full sign-off of top-route-3 after its ECO: setup -26.3 ps, hold passes (61e61f7) | top-route-5 eco3, c2257fa |
 | tile latency | fixed, at most 36 cycles | 33 cycles, equal in every instance | tile bench, top bench |
 | plane rate | 160 cycles a plane | 160 (`plane_cycles`, 16-plane workload) | top bench `workload` |
 | bit-exact results | reference model | every beat of every bench run | both benches |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI, b32f063 |
 | tile cells | about 24,000 (limit 48,000) | 26,584 after synthesis, 29,288 routed | tile-route-1; rebuilt at 924cf0c |
-| top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 34,981 after the second ECO (top-route-5 eco, 8728078), 34,558 routed before the ECO (own count without taps, fill and decap; sign-off size passes), of which 2,675 hold buffers from the tree and global route; the ECO's hold repair would add 2,771 (top-route-3: 40,917 final) | top-route-5, 924cf0c |
+| top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 35,031 after the third ECO (own count without taps, fill and decap; sign-off size passes), of which 2,933 named hold buffers (2,675 from the tree and global route) and 17 delay cells for hold leftovers; 34,558 routed before the ECOs (top-route-3: 40,917 final) | top-route-5 eco3, c2257fa |
 | tile utilization | 58% at start | 57.8% at the floorplan, 61.9% routed (own script) | tile-route-1 |
-| top utilization | 50% | 50.1% at the floorplan, 50.5% routed, core 372.2 x 570.8 um (own script) | top-route-5, 924cf0c |
-| SLVT share | at most 28% a level | tile 4.0%, top 11.6% routed before the ECO (own script) | tile-route-1; top-route-5, 924cf0c |
-| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the second ECO 45.6 ps at SS, 38.6 ps at FF (fail against 30 ps; sign-off's 50 ps port-skew window passes at SS, TT and FF); before it 68.7 ps at SS, 55.3 ps at FF (fail; sign-off's 50 ps window: 69.3 ps at SS, 55.0 ps at FF), hclk within 15.6 ps (own script, routed before the ECO); top-route-3: 182.4 ps at SS | tile-route-1; top-route-5, 924cf0c |
+| top utilization | 50% | 50.1% at the floorplan, 50.6% after the third ECO, core 372.2 x 570.8 um (own script) | top-route-5 eco3, c2257fa |
+| SLVT share | at most 28% a level | tile 4.0%, top 12.0% after the third ECO (own script) | tile-route-1; top-route-5 eco3, c2257fa |
+| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the third ECO 45.8 ps at SS, 38.6 ps at FF (fail against 30 ps; sign-off's 50 ps port-skew window passes at SS, TT and FF), hclk within 15.4 ps; before the ECOs 68.7 ps at SS, 55.3 ps at FF; top-route-3: 182.4 ps at SS | tile-route-1; top-route-5 eco3, c2257fa |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top (sign-off, routed before the ECO) 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` row); own check with the tiles spread: VDD 1.09% over the top's cells (pass) and 0.68% at the tiles, VSS 1.95% over the top's cells (fail, one row segment beside a plane SRAM; elsewhere at most 1.24%) and 0.62% at the tiles; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5, 924cf0c |
-| routing, DRC, LVS | clean | tile clean; top-route-5 routed without a violation and passes sign-off's routing check, drc and lvs not yet run on it; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5, 924cf0c; top-route-3 |
-| flat timing | both levels met together | after the second ECO: `func` setup -177.6 ps and hold -50.3 ps at SS, hold -5.6 ps at FF, `shift` hold -5.6 ps at FF (fail), `shift` SS passes; routed before the ECO: `func` setup -30.2 ps and hold -95.1 ps at SS, hold -46.0 ps at FF; `shift` hold -2.1 ps at SS, -14.3 ps at FF (fail); hold inside a tile +7.0 ps at FF | top-route-5, 924cf0c |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the third ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS; own check with the tiles spread (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco3, c2257fa |
+| routing, DRC, LVS | clean | tile clean; top after the third ECO: lvs passes, routing 1 M2 spacing marker at an SRAM's pins, drc 4 M9.L.1 markers at the grid's widened strap ends (441 of 2,204 windows); top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco3, c2257fa; top-route-3 |
+| flat timing | both levels met together | after the third ECO (the ECO's own extraction): `func` setup -191.6 ps and hold -18.6 ps at SS, hold -5.3 ps at FF into `u_tile5`, `shift` hold -5.3 ps at FF (fail), `shift` SS passes; hold inside a tile +7.0 ps at FF | top-route-5 eco3, c2257fa |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
 the synthesized netlist with scan flops:
@@ -119,8 +119,8 @@ Closed:
   clock tree, detailed routing, fill, ECO, GDS (with the tile's layout)
   and its views (run top-route-3), all
   as scripts (`make top-views`, `make top-image`), and a full `signoff`
-  run on it in both modes whose failures are listed in signoff/pending
-  (runs/prop_top/signoff.rst);
+  run on it in both modes whose failures are recorded in
+  runs/prop_top/signoff.rst;
 - our own checks (doc/checks.rst), run on the final netlists of both
   levels: SLVT share, utilization, port-register clocks, flat timing in
   both modes at both corners, the top's static drop with the tiles' current
@@ -134,50 +134,51 @@ Closed:
   in flow/prop_tile/abstract with their accuracy against flat timing
   (optimistic for setup by up to 153 ps at SS, so the boundary is judged
   flat), the slice report (runs/prop_tile/slices.rst) and the
-  integration notes (doc/integration.rst), which describe the routed top
-  of top-route-5 before its ECO;
+  integration notes (doc/integration.rst), which list the third ECO's
+  misses and otherwise describe the routed top of top-route-5 before its
+  ECOs;
 - the top's designed clock distribution (`clock_trunk.tcl`,
   `cts_repair.tcl`; specification, Clocks and scan;
   runs/prop_top/clock_tree.rst) and the edge bump columns, run with the
   current RTL through global route without overflow and detailed route
   without violation (run top-route-5, runs/prop_top/closure.rst);
 - the ECO stage as rounds that reroute only the changed nets, extract
-  and time again inside the stage (`flow/common/eco.tcl`), tried on the
-  tile through one round, whose in-stage extraction equalled sign-off's.
+  and time again inside the stage and write each round's database before
+  its extraction (`flow/common/eco.tcl`), tried on the tile through one
+  round, whose in-stage extraction equalled sign-off's, and run on the
+  top through four rounds (third top ECO, commit c2257fa): port skew
+  within sign-off's window at every corner, hold met at every corner,
+  lvs passing, from 931 hold, 199 slew and 2 setup endpoints in the
+  flow's timing to 1, 7 and 1.
 
 Open (signoff/pending lists each with its figure):
 
 - the top of the current RTL and clock scripts (run top-route-5) is
-  routed clean and has been through its second ECO (top-route-5 eco,
-  commit 8728078), which balanced the clock branches on the routed
-  wires, added the missing via stacks and repaired input-port hold by
-  resizing. Sign-off on its database (without drc and lvs, which were
-  still running, and without routing, antenna, levels and goals, which
-  had not reported) passes port skew at SS, TT and FF and leaves open
-  setup -230.3 ps at SS on four scan pipeline endpoints behind a delay
-  cell that the ECO's slew repair used as a long-wire buffer, hold
-  -10.8 ps at SS on six input-port endpoints, slew on seven pins, clock
-  slew 88.3 ps at eight scan-band clock pins, and the drop at a tile's
-  node. The fix (delay cells only for hold repair) is in
-  `flow/common/eco.tcl` and has not run. Each repair round's route also
-  left two M2 spacing markers of one net against `u_tile1`, which drc
-  has not yet judged, and lvs fails on ten M2 shapes of the database
-  that are missing from the GDS (cause not yet read);
-- the top's ECO round costs about an hour, nearly all of it detailed
-  routing of the whole top, so three rounds take about four hours;
-- hold buffers stay far above the 1,000 aimed at (2,885 named hold
-  buffers after the second ECO, which added 139 and resized 1,442 cells
-  on the input ports' paths instead of inserting 2,771);
-- the drop: sign-off's figures at a tile's single current node are a
-  `tool:` row; over the top's own cells VSS read 1.95% before the ECO on
-  one row segment whose missing via stacks the ECO has added, not yet
-  measured again;
-- our own checks on the ECO's database that fail: flat timing (the same
-  scan pipeline setup path, input-port hold at SS, one hold path into
-  `u_tile5` at FF) and the port registers' clock arrivals (45.6 ps from
-  the mean at SS against 30 ps); the scan shift simulation passes all 37
-  chains on the ECO's netlist, and the drop check with the tiles spread
-  has not yet run on it;
+  routed clean and through its third ECO (commit c2257fa), whose full
+  sign-off run leaves setup -244.6 ps at SS on one scan pipeline
+  endpoint, slew on four to five pins a corner (two of them at the inputs
+  of the ECO's own delay cells, one at the end of a 144 um wire from the
+  strongest buffer, three at leaf clock buffers of one gated tree at FF)
+  and clock slew 80.5 ps at nine scan-band clock pins; its routing fails
+  on one M2 spacing marker at an SRAM's pins, and its drc on four M9
+  steps at the ends of the widened edge-strip straps, which the ECO's
+  grid edits now redraw (not yet run);
+- the ECO's repair sizes the drivers of the nets it makes for wires of
+  no length until the next extraction; the fix (a placement estimate for
+  every net, read over by the extraction) and setup sizing on the input
+  ports' paths are in the scripts and have not run, so `make top-eco`
+  will redo the ECO (about three and a half hours on twelve threads);
+- hold buffers stay far above the 1,000 aimed at (2,933 named hold
+  buffers after the third ECO);
+- the drop: sign-off's figures at a tile's single current node (1.89%
+  VDD, 2.12% VSS) are `tool:` rows; over the top's own cells the same run
+  reads 1.09% and 1.24%, and the own check with the tiles spread passes
+  (`make check-ir-top`, 1.07% and 1.01% through the hierarchy);
+- our own checks on the third ECO's database that fail: flat timing
+  (the same scan pipeline setup path, hold -18.6 ps at SS on the ECO's
+  own extraction, hold -5.3 ps at FF into `u_tile5`) and the port
+  registers' clock arrivals (45.8 ps from the mean at SS against 30 ps);
+  the scan shift simulation passes all 37 chains;
 - release 1.0 waits for the top's closure.
 
 ## Building and testing
@@ -206,7 +207,9 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in build/handoff,
 and `make -k signoff` rebuilds every level from a clean checkout and runs
 `signoff` and our own checks; it takes hours. Build output goes to
 `build/`. A top detailed route takes up to 32 GB (31.4 GB in
-top-route-5), so only one runs at a time on a 48 GB machine; the whole
+top-route-5; 35 GB in the third ECO on twelve threads,
+`make top-eco TOP_ROUTE_CORES=12`), so only one runs at a time on a
+48 GB machine; the whole
 rebuild of both levels to the routed top took about three and a half
 hours on 15 cores.
 
