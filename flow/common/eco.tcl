@@ -148,14 +148,17 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
 
   # Cells that were there before keep their places: they are LOCKED around legalization, so only new and resized
   # cells move. A net whose pins changed, or which reaches a cell that moved, loses its wires and is routed again.
-  set old {}
+  # The edit scripts run in this scope, so the round's own variables carry the eco_ prefix: in the first run of the
+  # grid edits' strap ends, a loop variable of theirs took the name of the list of cells from before, every cell
+  # counted as moved, and round 0 rerouted 40,303 nets instead of about 60.
+  set eco_kept {}
   foreach inst [$block getInsts] {
-    dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set eco_kept [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-  set wiring {}
+  set eco_wiring {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set wiring [$net getName] [net_pins $net]
+      dict set eco_wiring [$net getName] [net_pins $net]
     }
   }
 
@@ -183,49 +186,54 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
   # LEGALIZATION
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old $name] && [lindex [dict get $old $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $eco_kept $name] && [lindex [dict get $eco_kept $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
-  set moved {}
+  set eco_moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old $name]} {
-      lassign [dict get $old $name] master location status
+    if {[dict exists $eco_kept $name]} {
+      lassign [dict get $eco_kept $name] master location status
       $inst setPlacementStatus $status
       if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
-        lappend moved $inst
+        lappend eco_moved $inst
       }
     } else {
-      lappend moved $inst
+      lappend eco_moved $inst
     }
+  }
+  # An ECO round changes a few per cent of the cells at most; more means that the record of the cells before was lost.
+  if {[llength $eco_moved] > [dict size $eco_kept] / 4} {
+    error "eco: round $round would move [llength $eco_moved] of [dict size $eco_kept] cells and route them again"
   }
 
   # NETS TO ROUTE AGAIN
-  set nets {}
+  set eco_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set name [$net getName]
-    if {![dict exists $wiring $name] || [dict get $wiring $name] ne [net_pins $net]} {
-      dict set nets $name $net
+    if {![dict exists $eco_wiring $name] || [dict get $eco_wiring $name] ne [net_pins $net]} {
+      dict set eco_nets $name $net
     }
   }
-  foreach inst $moved {
+  foreach inst $eco_moved {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
+        dict set eco_nets [$net getName] $net
       }
     }
   }
-  dict for {name net} $nets {
+  dict for {name net} $eco_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 912 "eco: round $round, [llength $moved] cells added, resized or moved, [dict size $nets] nets to route again"
+  utl::info FLW 912 "eco: round $round, [llength $eco_moved] cells added, resized or moved, [dict size $eco_nets] nets to\
+    route again"
   global_route -end_incremental
 
   # DETAILED ROUTING

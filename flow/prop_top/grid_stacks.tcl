@@ -190,8 +190,8 @@ foreach name {VDD VSS} {
 }
 # The shapes are drawn again once all are found, so that no shape is read after it is gone.
 foreach entry $redraw {
-  lassign $entry swire old layer x0 y0 x1 y1
-  odb::dbSBox_destroy $old
+  lassign $entry swire widened layer x0 y0 x1 y1
+  odb::dbSBox_destroy $widened
   odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
   incr aligned
 }
