@@ -882,6 +882,20 @@ Clocks and scan
   tile and SRAM clock pins keep their pads. A far-leaf buffer whose port
   registers would still lie more than 30 ps after the mean takes its
   input from one level up the tree.
+- The leaf nets in the channels between tiles run 15 to 25 um along
+  the channel on resistive wire, and their far clock pins saw up to
+  87 ps at SS after the third ECO (sign-off's clock-slew limit is 60 ps
+  at TT). In the same round of clock edits, a net of the tree whose
+  register clock pins see more than 55 ps at SS on the routed wires
+  gives those pins, and the loads within 15 um of their centre that lie
+  nearer to it than to the driver, a buffer of the driver's cell at
+  their centre. The buffer takes its input from the net that feeds the
+  driver or from the split net at that centre, whichever keeps the
+  pins' mean arrival nearer to where it was. A net whose every load is
+  slow, or whose only slow loads are tree buffers (more than 280 ps at
+  SS), keeps its loads and gets the next larger buffer of its driver's
+  family (BUFx4f, BUFx6f, BUFx12f, BUFx16f), since splitting a net of
+  leaf buffers parts the registers under them by tens of ps.
 - Hold from an input port counts 5% OCV on both whole clock paths, about
   47 ps at SS, against a path of one input buffer. The ECO repairs it
   first with the cells already on the port's path: the input buffer and
