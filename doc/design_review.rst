@@ -283,26 +283,28 @@ run that carries it; they too were found after that run had started.
      - The split is timed on placement estimates, in which the wire that
        still runs from the old driver to the new buffer's input counts
        almost nothing (``clk_split_0/A`` read 17.3 ps of slew in the probe
-       while a register 7 um from the driver read 42.1 ps), so the choice
-       of feed and the branch pads that follow rest on arrivals that the
-       routed wire may raise by 10 to 20 ps (a reasoned estimate).
+       while a register 7 um from the driver read 42.1 ps), so a choice of
+       feed made on those arrivals, and the branch pads that follow, rest
+       on figures that the routed wire may raise by 10 to 20 ps (a
+       reasoned estimate).
      - medium
-     - Open in the script. Round 0's extraction times the result, and the
-       repair rounds and sign-off's port-skew and hold checks judge it. A
-       fix is a split in a round of its own, rerouted and extracted before
-       the branch edits.
+     - The split is now always a repeater on the same net, so no choice
+       rests on the estimate. The pads still do: round 0's extraction
+       times the result, and the repair rounds and sign-off's port-skew
+       and hold checks judge it.
      - ECO run of top-route-5 (fourth ECO), sign-off clocks and slack
    * - F2
      - Sizing the ``clk_gated_14`` upper driver up to BUFx16f takes only
        4 to 5 ps off its leaf-buffer inputs (worst 323.2 to 318.8 ps at SS
        in the probe), because the 60 to 70 um wire sets their slew; the
-       script's comment first claimed that all 16 fell under 280 ps. A net
-       whose driver is already a BUFx16f is passed over without a message.
+       script's first comment claimed that all 16 fell under 280 ps. A net
+       whose driver is already a BUFx16f was passed over without a
+       message.
      - medium
-     - The comment now gives the probe's figure. Open in the script: a
-       buffer for the east group of leaf buffers with the branch balanced
-       again, or a wider rule on that net, and a message for each net
-       passed over.
+     - Slow tree buffers now get a repeater like slow register pins (in
+       the probe, the east group of ten on one BUFx12f at its centre), and
+       a net passed over is reported. The comment and the specification
+       give the probe's figures.
      - sign-off electrical (slew at FF)
    * - F3
      - Slow pins in two groups on either side of the driver get one buffer
@@ -310,9 +312,9 @@ run that carries it; they too were found after that run had started.
        group and lengthen a pin's wire (``clk_leaf_net_111`` if its pins
        read 1.6 ps more).
      - low (latent)
-     - Open in the script: group the slow pins by distance, a buffer for
-       each group, and no buffer whose centre lies within the reach of the
-       driver. No net has such groups on this database.
+     - The slow loads are grouped by distance (each within 15 um of
+       another of its group), each group gets its own repeater, and a
+       group whose centre lies within 5 um of the driver keeps it.
      - ECO log (``clock_balance:`` lines)
    * - F4
      - Fed from the net ahead of its driver, a split buffer under a
@@ -320,16 +322,17 @@ run that carries it; they too were found after that run had started.
        edits destroy when they take that pad out, or on a trunk tap,
        outside every branch.
      - high (latent)
-     - Open in the script: the upper feed only below a branch pin and
-       never on a pad or tap net. Both splits of this database took the
-       repeater, on the split net itself, so the case did not arise.
-     - ECO log (``clock_balance: clk_split_*`` lines)
+     - The upper feed is gone: a repeater takes its input from the net
+       that it splits.
+     - ECO log (``clock_balance:`` lines)
    * - F5
      - A far-leaf buffer moved under a split buffer counts as one pin in
        the split's arrival, while the registers under it move by more
        (``clk_leaf_103``, -21.8 ps under it in the probe), and the retap
        of far-leaf buffers would then take the split buffer as the parent.
      - low (latent)
-     - Open in the script: move register clock pins only. The retap did
-       not take ``clk_leaf_103``, whose registers are not port registers.
+     - A group takes only loads of its own kind, so register groups leave
+       far-leaf buffers where they are. A slow far-leaf buffer can still
+       go under a repeater, and its retap would then move it back onto
+       the split net; none is slow on this database.
      - ECO log (FLW-0940 lines)

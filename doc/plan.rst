@@ -885,17 +885,25 @@ Clocks and scan
 - The leaf nets in the channels between tiles run 15 to 25 um along
   the channel on resistive wire, and their far clock pins saw up to
   87 ps at SS after the third ECO (sign-off's clock-slew limit is 60 ps
-  at TT). In the same round of clock edits, a net of the tree whose
-  register clock pins see more than 55 ps at SS on the routed wires
-  gives those pins, and the loads within 15 um of their centre that lie
-  nearer to it than to the driver, a buffer of the driver's cell at
-  their centre. The buffer takes its input from the net that feeds the
-  driver or from the split net at that centre, whichever keeps the
-  pins' mean arrival nearer to where it was. A net whose every load is
-  slow, or whose only slow loads are tree buffers (more than 280 ps at
-  SS), keeps its loads and gets the next larger buffer of its driver's
-  family (BUFx4f, BUFx6f, BUFx12f, BUFx16f), since splitting a net of
-  leaf buffers parts the registers under them by tens of ps.
+  at TT). The upper net of ``clk_gated_14`` drives 16 leaf buffers over
+  70 by 90 um, and its far ones saw up to 323 ps (the slew limit is
+  320 ps). In the same round of clock edits, the slow loads of a net of
+  the tree (register clock pins over 55 ps at SS, tree buffers over
+  280 ps) are grouped by distance, and each group, with the loads of
+  its kind within 15 um of its centre that lie nearer to it than to the
+  driver, gets a repeater of the driver's cell at its centre, on the
+  same net. The repeater adds a stage and takes away the slow wire, so
+  the loads keep about their arrival. On placement estimates in a probe
+  on the third ECO's database, the scan-band pins moved by -6 to +7 ps,
+  and the registers of ``clk_gated_14`` by 22 ps (west) and 26 ps
+  (east of x 175 um) earlier on average, with their spread down from 94
+  to 43 ps. Fed from the net ahead of
+  the driver instead, the registers under those east leaf buffers came
+  60 ps earlier than those under the west ones, and that net can be a
+  padding net that the branch edits take out. A net whose every load is
+  slow gets the next cell of its driver's family (BUFx4f, BUFx6f,
+  BUFx12f, BUFx16f) instead. A larger driver alone is no fix where the
+  wire sets the slew: a BUFx16f on ``clk_gated_14`` took 4 ps off.
 - Hold from an input port counts 5% OCV on both whole clock paths, about
   47 ps at SS, against a path of one input buffer. The ECO repairs it
   first with the cells already on the port's path: the input buffer and

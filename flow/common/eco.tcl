@@ -16,8 +16,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # takes it for a wire of no length and sizes its driver for the pins alone: in the third top ECO, round 1's
 # repair_design drove 21 fF with a BUFx2 and its hold repair drove 30 fF with an HB2xp67 (591 ps of slew once routed,
 # setup -367.1 ps). A placement estimate for every net, with the extraction read over it, leaves each extracted net
-# as it was and gives the nets that the repair makes, or whose driver it changes, an estimate.
+# as it was and gives the nets that the repair makes, or whose driver it changes, an estimate. The estimate then
+# follows every edit of the database, and the repair commands stop (EST-0104, inconsistent parasitics state) on edits
+# made outside them, such as the sizing of ECO_REPAIR_TCL, so the parasitics are read again ahead of the repair.
 proc eco_read_parasitics {slow fast} {
+  set ::eco_spef [list $slow $fast]
   estimate_parasitics -placement
   read_spef -corner slow $slow
   read_spef -corner fast $fast
@@ -175,6 +178,7 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
     if {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""} {
       source $::env(ECO_REPAIR_TCL)
     }
+    eco_read_parasitics {*}$::eco_spef
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $delay_cells

@@ -7,8 +7,8 @@
 # for a register branch, 20 ps ahead of it for a branch whose registers mostly take an input port (their hold from
 # a port counts 5% OCV on both whole clock paths), the tile's own insertion delay ahead of it for a tile clock pin,
 # and 100 ps ahead of it for an SRAM clock pin, the same targets as cts_repair.tcl. A branch within half a step of
-# its target keeps its buffers. Ahead of that, leaf nets whose far clock pins see a slow edge on their long wires
-# give those pins a buffer of their own ("Long leaf wires"). The edits run once, before the ECO's first repair; the
+# its target keeps its buffers. Ahead of that, nets of the tree whose far loads see a slow edge on their long wires
+# give those loads a repeater ("Long leaf wires"). The edits run once, before the ECO's first repair; the
 # round's extraction times them.
 #
 # With CLOCK_BALANCE_DRY set, the script reports the branches and the edits that it would make, and edits nothing.
@@ -144,18 +144,16 @@ proc ::clock_balance::mean {values} {
 # Some nets of the tree builder reach part of their loads over long runs of resistive wire. In the channels between
 # the tiles, the leaf nets clknet_2_3_0_clk_free_scan0 and clknet_1_0__leaf_clk_free_scan2 run 15 to 25 um along the
 # channel, and their far clock pins saw 57 to 87 ps at SS on the third ECO of top-route-5 (sign-off: 80.5 ps at TT on
-# nine of them, against 60 ps). A net of the tree whose register clock pins see more than split_pin_slew at SS on the
-# routed wires gives those pins, with the loads that lie within split_reach of their centre and nearer to it than to
-# the driver, a buffer of their own: the cell of the net's driver, at their centre. Its input comes from the net that
-# feeds the driver (the same number of stages) or from the split net itself at that centre (a repeater), whichever
-# keeps the loads' mean arrival nearer to what it was; in a probe on that database both nets took the repeater
-# (465.0 to 462.4 ps and 453.2 to 455.4 ps) and their pins fell to about 10 ps on placement estimates. Where every
-# load of a net is slow, or only buffers of the tree are, the driver becomes the next cell of its family instead:
-# clknet_1_1_0_clk_gated_14 drives 16 leaf buffers over 70 by 90 um, and ten of them saw 286 to 323 ps at SS
-# (sign-off's slew check at FF failed on three); split in two in the probe, it moved the registers under one part
-# 60 ps further than under the other, while a BUFx16f in place of its BUFx12f brought all 16 under 280 ps and moved
-# its registers by less than 3 ps. The branches below are measured after these edits, the new nets on their
-# placement estimates.
+# nine of them, against 60 ps). clknet_1_1_0_clk_gated_14 drives 16 leaf buffers over 70 by 90 um, and ten of them
+# saw 286 to 323 ps at SS (sign-off's slew check at FF failed on three); a BUFx16f in place of its BUFx12f took only
+# 4 ps off, because the wire sets their slew. So the slow loads of a net of the tree, register clock pins over
+# split_pin_slew or tree buffers over split_buffer_slew at SS on the routed wires, are grouped by distance, and each
+# group, with the loads of its kind within split_reach of its centre that lie nearer to it than to the driver, gets a
+# repeater of the driver's cell at its centre on the same net. Fed from the net ahead of the driver instead, the
+# registers under the east leaf buffers of clk_gated_14 came 60 ps earlier than those under the west ones in a probe,
+# and the net ahead can be a padding net that the branch edits below take out. A net whose every load is slow gets the
+# next cell of its driver's family instead. The branches below are measured after these edits, the new nets on their
+# placement estimates, which leave out most of the wire that stays ahead of a repeater.
 namespace eval ::clock_balance {
   variable split_pin_slew 55.0
   variable split_buffer_slew 280.0
@@ -172,99 +170,120 @@ proc ::clock_balance::distance {a b} {
   return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]) / 1000.0}]
 }
 
-# {net driver slow slow_buffers}: the nets of the tree driven by a buffer, with their slow register clock pins and
-# slow buffer inputs.
-proc ::clock_balance::long_nets {block} {
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set feed [[$driver findITerm A] getNet]
-    if {$feed eq "NULL"} continue
-    set slow {}
-    set slow_buffers {}
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set master [[$load getInst] getMaster]
-      set slew [get_property [get_pins [pin_name $load]] slew_max]
-      if {[$master isBlock]} continue
-      if {[string match BUF* [$master getName]]} {
-        if {$slew > $::clock_balance::split_buffer_slew} { lappend slow_buffers $load }
-      } elseif {[get_property [get_pins [pin_name $load]] is_register_clock]} {
-        if {$slew > $::clock_balance::split_pin_slew} { lappend slow $load }
+proc ::clock_balance::middle {iterms} {
+  set xs 0
+  set ys 0
+  foreach iterm $iterms {
+    lassign [centre $iterm] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  return [list [expr {round($xs / [llength $iterms])}] [expr {round($ys / [llength $iterms])}]]
+}
+
+# register or buffer, for a load of the tree
+proc ::clock_balance::load_kind {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return ""
+  }
+  if {[string match BUF* [$master getName]]} {
+    return buffer
+  }
+  if {[get_property [get_pins [pin_name $iterm]] is_register_clock]} {
+    return register
+  }
+  return ""
+}
+
+# Groups of loads, each load within split_reach of another load of its group.
+proc ::clock_balance::groups {iterms} {
+  set groups {}
+  foreach iterm $iterms {
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        if {[distance [centre $iterm] [centre $other]] <= $::clock_balance::split_reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
       }
     }
-    if {[llength $slow] || [llength $slow_buffers]} { lappend found [list $net $driver $slow $slow_buffers] }
+    set groups [linsert $rest end [linsert $joined end $iterm]]
   }
-  return $found
+  return $groups
 }
 
 set block [ord::get_db_block]
 set splits {}
 set upsizes {}
-foreach entry [::clock_balance::long_nets $block] {
-  lassign $entry net driver slow slow_buffers
-  if {![llength $slow]} {
-    # Buffers of the tree alone are slow: the next cell of the driver's family drives the net.
-    set step [lsearch -exact $::clock_balance::split_family [[$driver getMaster] getName]]
-    if {$step < 0 || $step + 1 >= [llength $::clock_balance::split_family]} continue
-    lappend upsizes [list $driver [lindex $::clock_balance::split_family [expr {$step + 1}]]]
-    puts [format "clock_balance: %s drives %d slow buffer inputs on %s and becomes a %s" [$driver getName] \
-      [llength $slow_buffers] [$net getName] [lindex $::clock_balance::split_family [expr {$step + 1}]]]
-    continue
-  }
-  set xs 0; set ys 0
-  foreach load $slow {
-    lassign [::clock_balance::centre $load] x y
-    set xs [expr {$xs + $x}]; set ys [expr {$ys + $y}]
-  }
-  set middle [list [expr {round($xs / [llength $slow])}] [expr {round($ys / [llength $slow])}]]
-  set from [::clock_balance::centre [$driver findITerm Y]]
-  set moved $slow
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [::clock_balance::driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+
+  set slow {register {} buffer {}}
+  set inputs {}
   foreach load [$net getITerms] {
-    if {![$load isInputSignal] || $load in $slow} continue
-    set near [::clock_balance::distance [::clock_balance::centre $load] $middle]
-    set own [::clock_balance::distance [::clock_balance::centre $load] $from]
-    if {$near <= $::clock_balance::split_reach && $near < $own} {
-      lappend moved $load
+    if {![$load isInputSignal]} continue
+    lappend inputs $load
+    set kind [::clock_balance::load_kind $load]
+    if {$kind eq ""} continue
+    set limit [expr {$kind eq "buffer" ? $::clock_balance::split_buffer_slew : $::clock_balance::split_pin_slew}]
+    if {[get_property [get_pins [::clock_balance::pin_name $load]] slew_max] > $limit} {
+      dict lappend slow $kind $load
     }
   }
-  set inputs 0
-  foreach load [$net getITerms] { if {[$load isInputSignal]} { incr inputs } }
-  if {[llength $moved] == $inputs} {
-    # Every load is slow, so the driver is too weak for the net: the next cell of its family drives it instead.
+  if {![llength [dict get $slow register]] && ![llength [dict get $slow buffer]]} continue
+
+  if {[llength [dict get $slow register]] + [llength [dict get $slow buffer]] == [llength $inputs]} {
     set step [lsearch -exact $::clock_balance::split_family [[$driver getMaster] getName]]
-    if {$step < 0 || $step + 1 >= [llength $::clock_balance::split_family]} continue
+    if {$step < 0 || $step + 1 >= [llength $::clock_balance::split_family]} {
+      puts "clock_balance: [$net getName] has only slow loads and its driver [$driver getName] is not sized up"
+      continue
+    }
     lappend upsizes [list $driver [lindex $::clock_balance::split_family [expr {$step + 1}]]]
-    puts [format "clock_balance: %s drives %d slow loads on %s and becomes a %s" [$driver getName] [llength $slow] \
-      [$net getName] [lindex $::clock_balance::split_family [expr {$step + 1}]]]
+    puts [format "clock_balance: %s drives only slow loads on %s and becomes a %s" [$driver getName] [$net getName] \
+      [lindex $::clock_balance::split_family [expr {$step + 1}]]]
     continue
   }
-  lappend splits [list $net $driver $moved $middle]
-  puts [format "clock_balance: %s (%s) gives %d of its loads, %d over their slew, a buffer at (%.1f, %.1f)" \
-    [$net getName] [[$driver getMaster] getName] [llength $moved] [llength $slow] \
-    [expr {[lindex $middle 0] / 1000.0}] [expr {[lindex $middle 1] / 1000.0}]]
-}
 
-# Mean rising arrival at SS over a list of pins of the tree, with the timing brought up to date first.
-proc ::clock_balance::mean_at {iterms} {
-  mean_clock_arrival clk slow
-  set times {}
-  foreach iterm $iterms {
-    set vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0]
-    set at [::clock_arrival::at_vertex $vertex rise]
-    if {[dict exists $at clk slow]} { lappend times [sta::time_sta_ui [dict get $at clk slow]] }
+  set from [::clock_balance::centre [$driver findITerm Y]]
+  dict for {kind loads} $slow {
+    foreach group [::clock_balance::groups $loads] {
+      set middle [::clock_balance::middle $group]
+      if {[::clock_balance::distance $middle $from] < 5.0} {
+        puts "clock_balance: [llength $group] slow loads of [$net getName] lie about its driver and keep it"
+        continue
+      }
+      set moved $group
+      foreach load $inputs {
+        if {$load in $moved || [::clock_balance::load_kind $load] ne $kind} continue
+        set near [::clock_balance::distance [::clock_balance::centre $load] $middle]
+        set own [::clock_balance::distance [::clock_balance::centre $load] $from]
+        if {$near <= $::clock_balance::split_reach && $near < $own} {
+          lappend moved $load
+        }
+      }
+      lappend splits [list $net $driver $moved $middle]
+      puts [format "clock_balance: %s (%s) gives %d %s loads, %d of them slow, a repeater at (%.1f, %.1f)" \
+        [$net getName] [[$driver getMaster] getName] [llength $moved] $kind [llength $group] \
+        [expr {[lindex $middle 0] / 1000.0}] [expr {[lindex $middle 1] / 1000.0}]]
+    }
   }
-  return [mean $times]
 }
 
 if {![info exists ::env(CLOCK_BALANCE_DRY)]} {
-  # Edits of the long leaf wires: each split is timed with both inputs and keeps the nearer.
   set serial 0
   foreach entry $splits {
     lassign $entry net driver moved middle
-    set before [::clock_balance::mean_at $moved]
     while {[$block findInst clk_split_$serial] ne "NULL" || [$block findNet clk_split_net_$serial] ne "NULL"} {
       incr serial
     }
@@ -275,26 +294,12 @@ if {![info exists ::env(CLOCK_BALANCE_DRY)]} {
     $buffer setLocation [expr {[lindex $middle 0] - [$master getWidth] / 2}] \
       [expr {[lindex $middle 1] - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
     foreach load $moved {
       $load disconnect
       $load connect $out
     }
-    set upper [[$driver findITerm A] getNet]
-    [$buffer findITerm A] connect $upper
-    set from_upper [::clock_balance::mean_at $moved]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    set from_net [::clock_balance::mean_at $moved]
-    set feed repeater
-    if {abs($from_upper - $before) <= abs($from_net - $before)} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $upper
-      set feed "fed from [$upper getName]"
-    }
-    puts [format "clock_balance: clk_split_%d on %s, %s: loads at %.1f ps, %.1f ps before (from %s %.1f, repeater %.1f)" \
-      $serial [$net getName] $feed [expr {$feed eq "repeater" ? $from_net : $from_upper}] $before [$upper getName] \
-      $from_upper $from_net]
     incr serial
   }
   foreach entry $upsizes {
@@ -302,8 +307,8 @@ if {![info exists ::env(CLOCK_BALANCE_DRY)]} {
     $driver swapMaster [[ord::get_db] findMaster $name]
   }
   global_connect
-  utl::info FLW 942 "clock_balance: [llength $splits] nets of the tree give their far loads a buffer of their own,\
-    [llength $upsizes] drivers of nets whose every load is slow are sized up"
+  utl::info FLW 942 "clock_balance: [llength $splits] repeaters for slow loads of the tree,\
+    [llength $upsizes] drivers of nets whose every load is slow sized up"
 }
 
 # BRANCHES ON THE ROUTED WIRES
