@@ -686,8 +686,10 @@ third ECO (commit c2257fa, full sign-off run; Top closure run
 slew misses come from one cause in the ECO: a net that a repair round
 makes has no parasitics until the next extraction, so the repair sizes
 its driver for a wire of no length, and the last round has no round
-after it. The ECO's scripts now give such nets an estimate, and redraw
-the grid shapes behind the drc markers; those changes have not run.
+after it. The ECO's scripts now give such nets an estimate, redraw the
+grid shapes behind the drc markers, and give the far loads of the long
+leaf clock wires a repeater (fourth ECO, flow files of commit 3882121);
+that ECO had not finished at the time of this revision.
 
 .. list-table::
    :header-rows: 1

@@ -277,3 +277,31 @@ Each row names the commit whose files made it.
        widened edge-strip straps' ends); lvs passes
      - 4,887 (sign-off); 35,031 cells (own count)
      - `top closure run <prop_top/closure.rst>`_
+   * - top-route-5 eco4a
+     - prop_top, top-route-5's routed database through the ECO of
+       c2aa8f0: placement estimates under the extraction, input-port
+       chains sized down for setup, the widened straps' ends redrawn
+     - c2aa8f0
+     - stopped 45 minutes in, in round 0's first detailed route: the
+       grid edits had overwritten the ECO's list of cells, so every
+       cell counted as moved and all 40,303 nets were routed again
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not checked
+     - not measured
+     - `top closure run <prop_top/closure.rst>`_
+   * - top-route-5 eco4b
+     - prop_top, as eco4a with the ECO's cell list kept and the first
+       long-leaf-wire split of the clock edits
+     - 0d05ba3
+     - round 0 (25 cells, 60 nets, 35 minutes), then round 1 stopped in
+       repair_design (EST-0104, inconsistent parasitics state)
+     - +33.2 (the flow's extraction after round 0)
+     - 0
+     - -53.3 (881 endpoints, before the repair rounds)
+     - 0
+     - not checked
+     - not measured
+     - `top closure run <prop_top/closure.rst>`_

@@ -942,3 +942,89 @@ the sign-off run's own voltage report reads at most 8.68 mV (1.240%) on
 VSS and 7.63 mV (1.089%) on VDD over the top's own cells, so both of its
 drop failures lie at the tiles' single current nodes, and
 ``prop_top:ir:drop/VSS`` is now a ``tool:`` row like VDD's.
+
+Fourth ECO (commits c2aa8f0 to 3882121)
+---------------------------------------
+
+The fourth ECO carries the changes that the third one called for:
+placement estimates under the extraction for the nets that a repair
+makes, input-port chains sized down where they miss setup with hold
+met, the widened M8 and M9 straps redrawn to their straps' ends, and
+repeaters for the long leaf wires of the tree (specification, Clocks
+and scan). It was started three times in this record.
+
+The first start (run top-route-5 eco4a, c2aa8f0) reported::
+
+    eco: round 0, 57313 cells added, resized or moved, 40303 nets to route again
+
+against 22 cells and 54 nets in the third ECO. The grid edits run in
+the ECO's own scope, and the new loop over the widened straps reused
+the name of the ECO's list of the cells from before the round, so no
+cell was locked for legalization and every net lost its wires. We
+stopped the run 45 minutes in, during its first detailed route. The
+ECO's round variables now carry an ``eco_`` prefix, and a round that
+would move more than a quarter of the cells stops with an error.
+
+The second start (eco4b, 0d05ba3) ran round 0 as intended::
+
+    clock_balance: clknet_2_3_0_clk_free_scan0 (BUFx12f_ASAP7_75t_L) gives 8 of its loads, 6 over their slew, a buffer at (297.8, 78.3)
+    clock_balance: clknet_1_0__leaf_clk_free_scan2 (BUFx12f_ASAP7_75t_L) gives 7 of its loads, 4 over their slew, a buffer at (257.4, 352.9)
+    eco: round 0, 25 cells added, resized or moved, 60 nets to route again
+    eco: round 0, extracted, setup 0, hold 881, slew 196, capacitance 0; worst setup 33.2 ps, hold -53.3 ps
+    eco: round 0 took 2126 s
+
+Round 1 then stopped in ``repair_design``::
+
+    port_hold: 924 input ports ahead of registers under 5.0 ps of hold; cells resized to 89 HB1xp67, 304 HB3xp67, 856 HB4xp67, 193 HB2xp67; 32 ports still under
+    [ERROR EST-0104] inconsistent parasitics state
+
+With the placement estimate in place, the estimator follows every edit
+of the database, and the repair commands refuse to start while edits
+made outside them (here the port sizing, by odb) are pending. A probe
+on the third ECO's database reproduces it (20 cells swapped by odb,
+then ``repair_design`` stops with EST-0104) and passes when the
+parasitics are read again between the two. ``eco.tcl`` now reads them
+again ahead of each round's repair.
+
+A review of the first long-leaf-wire script (design review, rows F1 to
+F5) found that its larger driver for ``clk_gated_14`` took only 4 ps
+off the leaf-buffer inputs (323.2 to 318.8 ps at SS, probe), that its
+choice between two feeds rested on estimates that leave out the wire
+ahead of the new buffer, and that the feed from the net ahead of the
+driver could land on a padding net that the branch edits remove. The
+script now gives each group of slow loads a repeater on the same net.
+On the third ECO's database, with placement estimates for the new nets
+(own probe)::
+
+    clock_balance: clknet_1_1_0_clk_gated_14 (BUFx12f_ASAP7_75t_L) gives 10 buffer loads, 9 of them slow, a repeater at (207.4, 455.7)
+    clock_balance: clknet_2_3_0_clk_free_scan0 (BUFx12f_ASAP7_75t_L) gives 7 register loads, 7 of them slow, a repeater at (296.7, 78.6)
+    clock_balance: clknet_1_0__leaf_clk_free_scan2 (BUFx12f_ASAP7_75t_L) gives 7 register loads, 4 of them slow, a repeater at (257.4, 352.9)
+
+.. list-table:: Long leaf wires before and after the repeaters (own probe, SS, estimates for the new nets)
+   :header-rows: 1
+
+   * - figure
+     - third ECO's database
+     - with the repeaters
+   * - worst scan-band clock pin slew
+     - 87.2 ps (``scan_pipe_out_tile_q[4]``)
+     - 54.7 ps (``scan_pipe_out_q[27]``, a net left as it was)
+   * - worst ``clk_gated_14`` leaf-buffer input slew
+     - 323.2 ps
+     - 173.8 ps (a west leaf buffer, its net now estimated as a whole)
+   * - arrival of the scan-band registers
+     - as routed
+     - -6 to +7 ps
+   * - ``clk_gated_14`` registers, spread of arrivals
+     - 94 ps (422.6 to 517.0 ps)
+     - 43 ps (422.6 to 465.6 ps)
+
+The figures for the new nets are placement estimates, which leave out
+most of the wire that stays ahead of a repeater, so round 0's
+extraction and sign-off decide. The third start (3882121) was running
+when this record was written; its round 0 made three repeaters, added
+22 pads and took 18 out::
+
+    clock_balance: predicted registers' mean 465.6 ps over 4996 registers; 1119 port registers, worst -47.7 ps at u_result.res_out_q\[19\]$_DFFE_PP_
+    clock_balance: 58 branches, 22 padding buffers to add, 18 to remove, 1 far buffers to take their input one level up
+

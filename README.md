@@ -41,9 +41,15 @@ grid edits now mend; not yet run). The setup miss and most slew
 misses come from one cause in the ECO: a net that a round's repair makes
 has no parasitics until the next extraction, so the repair sizes its
 driver for a wire of no length, and the last round has no round after it
-to mend what it made. `flow/common/eco.tcl` now gives such nets a
-placement estimate, and the input ports' paths are sized down for setup
-where hold allows; neither change has run yet. Each open item is listed
+to mend what it made. The fourth ECO (runs/prop_top/closure.rst, Fourth
+ECO) gives such nets a placement estimate, sizes the input ports' paths
+down for setup where hold allows, redraws the widened straps' ends, and
+gives the far loads of the long leaf wires (the nine scan-band clock
+pins and the `clk_gated_14` leaf buffers) a repeater. Its first two
+starts stopped (a loop variable of the grid edits cleared the ECO's list
+of cells; the repair commands refused edits made outside them, EST-0104),
+both now fixed, and its third start (flow files of commit 3882121) was
+still running at this commit, so no figure here comes from it yet. Each open item is listed
 in signoff/pending.
 
 ![prop_top routed (run top-route-5 after its third ECO)](runs/prop_top/routed.png)
@@ -165,9 +171,11 @@ Open (signoff/pending lists each with its figure):
   grid edits now redraw (not yet run);
 - the ECO's repair sizes the drivers of the nets it makes for wires of
   no length until the next extraction; the fix (a placement estimate for
-  every net, read over by the extraction) and setup sizing on the input
-  ports' paths are in the scripts and have not run, so `make top-eco`
-  will redo the ECO (about three and a half hours on twelve threads);
+  every net, read over by the extraction, and read again ahead of each
+  repair), setup sizing on the input ports' paths and repeaters for the
+  long leaf wires of the tree are in the fourth ECO (commit 3882121),
+  which was running at this commit (about three and a half hours on
+  twelve threads), so its figures and sign-off are still to come;
 - hold buffers stay far above the 1,000 aimed at (2,933 named hold
   buffers after the third ECO);
 - the drop: sign-off's figures at a tile's single current node (1.89%
