@@ -305,3 +305,18 @@ Each row names the commit whose files made it.
      - not checked
      - not measured
      - `top closure run <prop_top/closure.rst>`_
+   * - top-route-5 eco4c
+     - prop_top, as eco4b with the parasitics read again ahead of each
+       repair and the long leaf wires split by repeaters
+     - 3882121
+     - round 2 written and extracted (36, 53 and 45 minutes a round),
+       round 3 running at this record's commit
+     - +24.3 (the flow's extraction after round 2)
+     - 0
+     - -1.4 (2 endpoints, the flow's extraction after round 2)
+     - 0
+     - round 1's detailed route ended with 3 M2 spacing markers at macro
+       edges
+     - not measured
+     - `top closure run <prop_top/closure.rst>`_
+

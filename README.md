@@ -48,8 +48,13 @@ gives the far loads of the long leaf wires (the nine scan-band clock
 pins and the `clk_gated_14` leaf buffers) a repeater. Its first two
 starts stopped (a loop variable of the grid edits cleared the ECO's list
 of cells; the repair commands refused edits made outside them, EST-0104),
-both now fixed, and its third start (flow files of commit 3882121) was
-still running at this commit, so no figure here comes from it yet. Each open item is listed
+both now fixed, and its third start (flow files of commit 3882121, run
+top-route-5 eco4c) was in its last round at this commit. On the flow's
+own extraction after its second repair round it has no setup miss
+(+24.3 ps), hold -1.4 ps on two endpoints and six slew pins, against
+setup -100.4 ps on four endpoints after the third ECO's second round;
+the targets table below still gives the third ECO's sign-off, since the
+fourth has not reached sign-off. Each open item is listed
 in signoff/pending.
 
 ![prop_top routed (run top-route-5 after its third ECO)](runs/prop_top/routed.png)
