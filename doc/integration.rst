@@ -689,7 +689,7 @@ its driver for a wire of no length, and the last round has no round
 after it. The ECO's scripts now give such nets an estimate, redraw the
 grid shapes behind the drc markers, and give the far loads of the long
 leaf clock wires a repeater (fourth ECO, flow files of commit 3882121);
-that ECO had not finished at the time of this revision.
+that ECO has run but has not reached sign-off at the time of this revision.
 
 .. list-table::
    :header-rows: 1

@@ -309,14 +309,14 @@ Each row names the commit whose files made it.
      - prop_top, as eco4b with the parasitics read again ahead of each
        repair and the long leaf wires split by repeaters
      - 3882121
-     - round 2 written and extracted (36, 53 and 45 minutes a round),
-       round 3 running at this record's commit
-     - +24.3 (the flow's extraction after round 2)
+     - ECO written after round 3 (36, 53, 45 and 44 minutes a round);
+       sign-off not yet run
+     - +23.6 (the flow's extraction after round 3)
      - 0
-     - -1.4 (2 endpoints, the flow's extraction after round 2)
+     - +3.4 (the flow's extraction after round 3)
      - 0
-     - round 1's detailed route ended with 3 M2 spacing markers at macro
-       edges
+     - the detailed routes of rounds 1, 2 and 3 ended with 3, 6 and 9
+       markers (round 1's: M2 spacing at macro edges)
      - not measured
      - `top closure run <prop_top/closure.rst>`_
 

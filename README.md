@@ -49,12 +49,12 @@ pins and the `clk_gated_14` leaf buffers) a repeater. Its first two
 starts stopped (a loop variable of the grid edits cleared the ECO's list
 of cells; the repair commands refused edits made outside them, EST-0104),
 both now fixed, and its third start (flow files of commit 3882121, run
-top-route-5 eco4c) was in its last round at this commit. On the flow's
-own extraction after its second repair round it has no setup miss
-(+24.3 ps), hold -1.4 ps on two endpoints and six slew pins, against
-setup -100.4 ps on four endpoints after the third ECO's second round;
-the targets table below still gives the third ECO's sign-off, since the
-fourth has not reached sign-off. Each open item is listed
+top-route-5 eco4c) finished just before this commit. On the flow's own
+extraction its written database has no setup or hold miss (+23.6 ps and
++3.4 ps) and six slew pins, against setup -242.8 ps after the third ECO,
+but its last detailed route ended with nine markers. The targets table
+below still gives the third ECO's sign-off, since the fourth has not
+reached sign-off. Each open item is listed
 in signoff/pending.
 
 ![prop_top routed (run top-route-5 after its third ECO)](runs/prop_top/routed.png)
@@ -179,8 +179,9 @@ Open (signoff/pending lists each with its figure):
   every net, read over by the extraction, and read again ahead of each
   repair), setup sizing on the input ports' paths and repeaters for the
   long leaf wires of the tree are in the fourth ECO (commit 3882121),
-  which was running at this commit (about three and a half hours on
-  twelve threads), so its figures and sign-off are still to come;
+  which finished just before this commit (3 hours 9 minutes on twelve
+  threads) with no setup or hold miss in the flow's own timing; its
+  sign-off is still to come;
 - hold buffers stay far above the 1,000 aimed at (2,933 named hold
   buffers after the third ECO);
 - the drop: sign-off's figures at a tile's single current node (1.89%
