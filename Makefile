@@ -260,7 +260,7 @@ handoff: $(TILE)/views.done $(TOP)/views.done
 	for level in prop_tile prop_top; do mkdir -p $(HANDOFF)/$$level; done
 	cp $(addprefix $(TILE_ECO)/6_final.,gds v spef) $(TILE_VIEWS)/prop_tile.lef $(TILE_VIEWS)/prop_tile_*.lib \
 	  $(TILE_VIEWS)/prop_tile.sdc $(HANDOFF)/prop_tile/
-	cp $(addprefix $(TOP_ECO)/6_final.,gds v spef) $(TOP_VIEWS)/prop_top.lef $(TOP_VIEWS)/prop_top_*.lib \
+	cp $(addprefix $(TOP_SIGNED)/6_final.,gds v spef) $(TOP_VIEWS)/prop_top.lef $(TOP_VIEWS)/prop_top_*.lib \
 	  $(TOP_VIEWS)/prop_top.sdc $(HANDOFF)/prop_top/
 	ls -l $(HANDOFF)/*
 

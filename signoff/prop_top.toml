@@ -3,10 +3,11 @@ design = "design.json"
 patience = 4
 
 # The tile's views; CI points these at the stand-in views that the top flow writes before the tile is routed.
-# The ECO's output is signed off. The flow times the routed database as stage "base" before the ECO.
+# The closing ECO's output is signed off. The flow times the routed database as stage "base" before the ECO, and the
+# ECO's as stage "eco" before the closing ECO.
 [vars]
 tile_views = "build/flow/prop_tile/views"
-stage = "eco"
+stage = "eco2"
 
 # The tile's power on the workload, from the tile's own sign-off (run tile-route-1). Without it, signoff 1.6d gives
 # the tiles no current in the top's drop analysis.

@@ -5,7 +5,7 @@ CHECKS_TILE_BASE ?= build/flow/prop_tile/results/asap7/prop_tile/base
 CHECKS_TILE_FINAL ?= build/flow/prop_tile/results/asap7/prop_tile/eco
 CHECKS_TILE_VIEWS ?= build/flow/prop_tile/views
 CHECKS_TOP_BASE ?= build/top_flow/results/asap7/prop_top/base
-CHECKS_TOP_FINAL ?= build/top_flow/results/asap7/prop_top/eco
+CHECKS_TOP_FINAL ?= build/top_flow/results/asap7/prop_top/eco2
 CHECKS_OPENROAD := openroad -no_init -no_splash -exit
 CHECKS_STA := sta -no_init -no_splash -exit
 
