@@ -681,40 +681,27 @@ Open misses
 -----------
 
 signoff/pending lists these items for the top of top-route-5 after its
-third ECO (commit c2257fa, full sign-off run; Top closure run
-(top-route-5), Third ECO). The tile has none. Most of the timing and
-slew misses come from one cause in the ECO: a net that a repair round
-makes has no parasitics until the next extraction, so the repair sizes
-its driver for a wire of no length, and the last round has no round
-after it. The ECO's scripts now give such nets an estimate, redraw the
-grid shapes behind the drc markers, and give the far loads of the long
-leaf clock wires a repeater (fourth ECO, flow files of commit 3882121);
-that ECO has run but has not reached sign-off at the time of this revision.
+fourth ECO (commit 3882121, full sign-off run; Top closure run
+(top-route-5), Fourth ECO). The tile has none. Setup and hold pass at
+SS, TT and FF in both modes, and so do clock slew, port skew, drc and
+lvs. The closing ECO (flow files of commit e9ebbd6) addresses the
+routing markers and the slew pins; it has not reached sign-off at the
+time of this revision.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - ``prop_top:slack``
-     - setup -244.6 ps in ``func`` at SS and -42.8 ps at TT on 1 of
-       18,105 endpoints (``scan_in[28]`` into ``scan_pipe_in_q[28]``).
-       Hold passes at SS, TT and FF in both modes.
    * - ``prop_top:electrical``
-     - 4 pins over the 0.32 ns slew limit at SS, 2 at TT and 5 at FF, in
-       both modes, worst 0.412 ns at SS (``eco_hold_r3_1/A``); capacitance
-       passes
+     - 6 pins over the 0.32 ns slew limit at SS, TT and FF, in both
+       modes, worst 0.4175 ns at SS (``scan_pipe_in_q[20]/D``), all at
+       the ends of two-pin nets whose route goes round ``u_tile1``;
+       capacitance passes
    * - ``prop_top:routing``
-     - one M2 spacing marker between ``u_mdl_b1.u_ram`` and a signal net
-       at 13.061 358.335 um
-   * - ``prop_top:drc``
-     - M9.L.1 (minimum feature length) 4 times at y 1.08 um, 9 nm steps at
-       the ends of the widened M9 straps over the west edge strip, in the
-       441 of 2,204 windows that the run drew; the same steps lie at the
-       top end and over the east strip
-   * - ``prop_top:clocks``
-     - port skew passes at SS, TT and FF; clock slew 80.5 ps at TT on 9
-       of 5,093 clock pins (``scan_pipe_out_tile_q[4]``) against 60 ps
+     - three M2 spacing markers, VIA23s on the first M3 track outside an
+       upright block edge: ``u_mdl_b1.u_ram`` at 13.061 361.305 um and
+       ``u_tile1`` at 341.989 112.509 and 119.493 um
    * - ``prop_top:ir:drop/VDD``
      - 1.89% (13.3 mV at ``u_tile7``) against 1.6% at a tile's single
        current node, listed as a fault of the analysis. The top's own
@@ -726,24 +713,27 @@ that ECO has run but has not reached sign-off at the time of this revision.
        The own check gives 0.62% at the tiles and 1.24% over the top's
        cells and SRAMs.
    * - ``flat_timing``
-     - on the ECO's own extraction, ``func`` setup -191.6 ps at SS on the
-       same scan pipeline path, hold -18.6 ps at SS (``scan_in[13]``,
-       which sign-off passes on its own extraction) and -5.3 ps at FF
-       (``u_mux.mux_zst_q[743]`` into ``u_tile5``); ``shift`` hold
-       -5.3 ps at FF on the same path. Hold inside a tile +7.0 ps at FF.
+     - on the ECO's own extraction, ``func`` setup +23.6 ps and hold
+       -13.6 ps at SS (``s_wf_tdata[169]`` into
+       ``u_wf_fill.in_data_q[169]``: the flat mean clock arrival counts
+       the tiles' registers, so the input ports' hold reference is
+       393.9 ps, against 465.4 ps in sign-off, which passes these
+       paths); ``func`` FF and ``shift`` pass. Hold inside a tile
+       +7.0 ps at FF.
    * - ``clock_latency_ports``
-     - ``clk`` port registers within 45.8 ps of the mean at SS (51 of
-       1,122 beyond 30 ps) and 38.6 ps at FF (89), own script. ``hclk``
+     - ``clk`` port registers within 44.7 ps of the mean at SS (51 of
+       1,122 beyond 30 ps) and 40.0 ps at FF (25), own script. ``hclk``
        lies within 15.4 ps, the tile within 22.8 ps at SS and 15.5 ps at
        FF.
    * - ``top_cells``
-     - 35,031 standard cells against the ceiling of 36,000 (sign-off's
-       size check passes), 2,933 of them named hold buffers and 17 delay
-       cells of the ECO, far above the 1,000 aimed at.
+     - 34,970 standard cells against the ceiling of 36,000 (sign-off's
+       size check passes), 2,873 of them named hold buffers, far above
+       the 1,000 aimed at.
    * - ``top_eco_rounds``
-     - a round of the top's ECO takes 42 to 57 minutes on twelve threads
-       (3 h 28 min for the stage), nearly all of it detailed routing.
+     - a round of the top's ECO takes 36 to 57 minutes on twelve threads
+       (3 h 9 min for the fourth ECO), nearly all of it detailed
+       routing.
    * - ``top_route_5``
-     - the current RTL and clock scripts are routed and through the third
-       ECO with a full sign-off run; the ECO changes that followed it have
-       not run.
+     - the current RTL and clock scripts are routed and through the
+       fourth ECO with a full sign-off run; the closing ECO has no
+       sign-off yet.

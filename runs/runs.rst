@@ -309,14 +309,16 @@ Each row names the commit whose files made it.
      - prop_top, as eco4b with the parasitics read again ahead of each
        repair and the long leaf wires split by repeaters
      - 3882121
-     - ECO written after round 3 (36, 53, 45 and 44 minutes a round);
-       sign-off not yet run
-     - +23.6 (the flow's extraction after round 3)
+     - ECO written after round 3 (36, 53, 45 and 44 minutes a round), GDS;
+       full sign-off run (SIGNOFF FAIL: slack, clocks and drc only on
+       their stale pending rows; open: routing, electrical, ir)
+     - +23.6 (sign-off, SS)
      - 0
-     - +3.4 (the flow's extraction after round 3)
+     - +4.8 (sign-off, FF; +11.9 at SS)
      - 0
-     - the detailed routes of rounds 1, 2 and 3 ended with 3, 6 and 9
-       markers (round 1's: M2 spacing at macro edges)
-     - not measured
+     - routing 3 (M2 spacing, VIA23s 27 nm outside ``u_mdl_b1.u_ram``
+       and ``u_tile1``); drc passes (441 of 2,204 windows); lvs passes;
+       6 slew pins on routes round ``u_tile1``
+     - 4,909 (sign-off); 34,970 cells (own count)
      - `top closure run <prop_top/closure.rst>`_
 

@@ -19,45 +19,30 @@ abstracts name, with the same sign-off figures as run tile-route-1
 RTL changed after freeze, the designed clock trunk with a tap per region,
 the edge bump columns; flow files of commit 924cf0c) came out of
 detailed routing with no violation in the router's own check and has
-been through its third ECO (commit c2257fa,
-`make top-eco`): a round that balances the clock branches on their
-routed wires and adds the via stacks that the grid left out beside an
-SRAM edge, then three repair rounds that resize the cells on each input
-port's path for hold before the flow's repair, each round rerouted,
-extracted and timed inside the stage. The full `signoff` run on its
-database gives SIGNOFF FAIL (runs/prop_top/closure.rst, Third ECO). It
-passes lvs, port skew at
-SS, TT and FF, hold at every corner in both modes, the benches,
-coverage, mutants, gate-level simulation, equivalence, structure,
-crossings, grid, power and the constraint checks, and leaves open: setup
--244.6 ps at SS and -42.8 ps at TT on one scan pipeline endpoint, slew on
-four to five pins a corner, clock slew of 80.5 ps at nine scan-band
-clock pins, and the drop (1.89% VDD and 2.12% VSS at a tile's single
-current node, `tool:` rows; the top's own cells read 1.09% and 1.24%).
-It fails routing on one M2 spacing marker that the ECO's last detailed route left at an SRAM's
-pins, and drc on four M9 steps of 9 nm at the ends of the grid's
-widened edge-strip straps (a fault of the grid script, which the ECO's
-grid edits now mend; not yet run). The setup miss and most slew
-misses come from one cause in the ECO: a net that a round's repair makes
-has no parasitics until the next extraction, so the repair sizes its
-driver for a wire of no length, and the last round has no round after it
-to mend what it made. The fourth ECO (runs/prop_top/closure.rst, Fourth
-ECO) gives such nets a placement estimate, sizes the input ports' paths
-down for setup where hold allows, redraws the widened straps' ends, and
-gives the far loads of the long leaf wires (the nine scan-band clock
-pins and the `clk_gated_14` leaf buffers) a repeater. Its first two
-starts stopped (a loop variable of the grid edits cleared the ECO's list
-of cells; the repair commands refused edits made outside them, EST-0104),
-both now fixed, and its third start (flow files of commit 3882121, run
-top-route-5 eco4c) finished just before this commit. On the flow's own
-extraction its written database has no setup or hold miss (+23.6 ps and
-+3.4 ps) and six slew pins, against setup -242.8 ps after the third ECO,
-but its last detailed route ended with nine markers. The targets table
-below still gives the third ECO's sign-off, since the fourth has not
-reached sign-off. Each open item is listed
-in signoff/pending.
+been through its fourth ECO (commit 3882121, `make top-eco`): a round
+that balances the clock branches on their routed wires, gives the far
+loads of long leaf wires a repeater and mends the grid, then three
+repair rounds that resize the cells on each input port's path for hold
+before the flow's repair, each round rerouted, extracted and timed
+inside the stage, with placement estimates for the nets that a repair
+makes. The full `signoff` run on its database (runs/prop_top/closure.rst,
+Fourth ECO) passes setup and hold at SS, TT and FF in both modes
+(setup +23.6 ps at SS, hold +4.8 ps at FF), clock slew (41.8 ps against
+60 ps) and port skew, drc, lvs, the benches, coverage, mutants,
+gate-level simulation, equivalence, structure, crossings, grid, power
+and the constraint checks. It leaves open three M2 spacing markers in
+the routing check, VIA23s on the first M3 track outside an upright
+block edge, six slew pins (417.5 ps worst, against 320 ps), all at the
+ends of routes that go round `u_tile1`, and the drop (1.89% VDD and
+2.12% VSS at a tile's single current node, `tool:` rows; the top's own
+cells read 1.09% and 1.24%). The closing ECO (`make top-eco2`, commit
+e9ebbd6) runs the ECO again on that database with V2 keep-outs beside
+the blocks' upright edges and repeaters half-way along the routes round
+a block; it was running at this commit, and sign-off now judges its
+database (stage eco2). The targets table gives the fourth ECO's
+sign-off. Each open item is listed in signoff/pending.
 
-![prop_top routed (run top-route-5 after its third ECO)](runs/prop_top/routed.png)
+![prop_top routed (run top-route-5 after its fourth ECO)](runs/prop_top/routed.png)
 
 The RTL was frozen at commit 1b3f144 (specification, opening section);
 the changes after it are listed there with the report lines that called
@@ -71,21 +56,21 @@ with its commit. Placement and global-route figures use estimated wires.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same database at 924cf0c |
-| compute clock, top | 1.0 GHz at SS with OCV | after the third ECO (full sign-off, c2257fa): setup -244.6 ps at SS and -42.8 ps at TT on one endpoint (`scan_pipe_in_q[28]`, behind a hold buffer that the last round sized for a net of no length), hold passes at SS, TT and FF in both modes; flat (the ECO's own extraction): setup -191.6 ps and hold -18.6 ps at SS, hold -5.3 ps at FF into a tile. Second ECO (8728078): setup -230.3 ps, hold -10.8 ps at SS. Routed, before the ECOs: setup -30.2 ps, hold -66.9 ps at SS (813 input-port endpoints). Full sign-off of top-route-3 after its ECO: setup -26.3 ps, hold passes (61e61f7) | top-route-5 eco3, c2257fa |
+| compute clock, top | 1.0 GHz at SS with OCV | after the fourth ECO (full sign-off, 3882121): setup +23.6 ps at SS, +106.0 ps at TT, +147.7 ps at FF, hold +11.9, +8.3 and +4.8 ps, in both modes (pass); flat (the ECO's own extraction): setup +23.6 ps, hold -13.6 ps at SS on stream input registers (the flat mean arrival counts the tiles' registers), hold +2.9 ps at FF. Third ECO (c2257fa): setup -244.6 ps at SS on one endpoint. Second ECO (8728078): setup -230.3 ps, hold -10.8 ps at SS. Routed, before the ECOs: setup -30.2 ps, hold -66.9 ps at SS (813 input-port endpoints). Full sign-off of top-route-3 after its ECO: setup -26.3 ps, hold passes (61e61f7) | top-route-5 eco4c, 3882121 |
 | tile latency | fixed, at most 36 cycles | 33 cycles, equal in every instance | tile bench, top bench |
 | plane rate | 160 cycles a plane | 160 (`plane_cycles`, 16-plane workload) | top bench `workload` |
 | bit-exact results | reference model | every beat of every bench run | both benches |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI, b32f063 |
 | tile cells | about 24,000 (limit 48,000) | 26,584 after synthesis, 29,288 routed | tile-route-1; rebuilt at 924cf0c |
-| top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 35,031 after the third ECO (own count without taps, fill and decap; sign-off size passes), of which 2,933 named hold buffers (2,675 from the tree and global route) and 17 delay cells for hold leftovers; 34,558 routed before the ECOs (top-route-3: 40,917 final) | top-route-5 eco3, c2257fa |
+| top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 34,970 after the fourth ECO (own count without taps, fill and decap; sign-off size passes), of which 2,873 named hold buffers (2,675 from the tree and global route); 35,031 after the third ECO; 34,558 routed before the ECOs (top-route-3: 40,917 final) | top-route-5 eco4c, 3882121 |
 | tile utilization | 58% at start | 57.8% at the floorplan, 61.9% routed (own script) | tile-route-1 |
-| top utilization | 50% | 50.1% at the floorplan, 50.6% after the third ECO, core 372.2 x 570.8 um (own script) | top-route-5 eco3, c2257fa |
-| SLVT share | at most 28% a level | tile 4.0%, top 12.0% after the third ECO (own script) | tile-route-1; top-route-5 eco3, c2257fa |
-| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the third ECO 45.8 ps at SS, 38.6 ps at FF (fail against 30 ps; sign-off's 50 ps port-skew window passes at SS, TT and FF), hclk within 15.4 ps; before the ECOs 68.7 ps at SS, 55.3 ps at FF; top-route-3: 182.4 ps at SS | tile-route-1; top-route-5 eco3, c2257fa |
+| top utilization | 50% | 50.1% at the floorplan, 50.6% after the fourth ECO, core 372.2 x 570.8 um (own script) | top-route-5 eco4c, 3882121 |
+| SLVT share | at most 28% a level | tile 4.0%, top 11.5% after the fourth ECO (own script) | tile-route-1; top-route-5 eco4c, 3882121 |
+| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the fourth ECO 44.7 ps at SS, 40.0 ps at FF (fail against 30 ps; sign-off's 50 ps port-skew window passes at SS, TT and FF, 45.3 ps), hclk within 15.5 ps; third ECO 45.8 and 38.6 ps; before the ECOs 68.7 ps at SS, 55.3 ps at FF; top-route-3: 182.4 ps at SS | tile-route-1; top-route-5 eco4c, 3882121 |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the third ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS; own check with the tiles spread (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco3, c2257fa |
-| routing, DRC, LVS | clean | tile clean; top after the third ECO: lvs passes, routing 1 M2 spacing marker at an SRAM's pins, drc 4 M9.L.1 markers at the grid's widened strap ends (441 of 2,204 windows); top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco3, c2257fa; top-route-3 |
-| flat timing | both levels met together | after the third ECO (the ECO's own extraction): `func` setup -191.6 ps and hold -18.6 ps at SS, hold -5.3 ps at FF into `u_tile5`, `shift` hold -5.3 ps at FF (fail), `shift` SS passes; hold inside a tile +7.0 ps at FF | top-route-5 eco3, c2257fa |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the fourth ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS (the same after the third ECO); own check with the tiles spread, on the third ECO's database (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco3, c2257fa |
+| routing, DRC, LVS | clean | tile clean; top after the fourth ECO: lvs and drc pass (441 of 2,204 windows), routing 3 M2 spacing markers at upright block edges; after the third ECO drc had 4 M9.L.1 markers at the grid's widened strap ends; top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco4c, 3882121; top-route-3 |
+| flat timing | both levels met together | after the fourth ECO (the ECO's own extraction): `func` setup +23.6 ps and hold -13.6 ps at SS (fail; stream input registers, against a mean arrival that counts the tiles' registers), `func` FF and `shift` at SS and FF pass; hold inside a tile +7.0 ps at FF; third ECO: setup -191.6 ps, hold -18.6 ps at SS | top-route-5 eco4c, 3882121 |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
 the synthesized netlist with scan flops:
@@ -145,7 +130,7 @@ Closed:
   in flow/prop_tile/abstract with their accuracy against flat timing
   (optimistic for setup by up to 153 ps at SS, so the boundary is judged
   flat), the slice report (runs/prop_tile/slices.rst) and the
-  integration notes (doc/integration.rst), which list the third ECO's
+  integration notes (doc/integration.rst), which list the fourth ECO's
   misses and otherwise describe the routed top of top-route-5 before its
   ECOs;
 - the top's designed clock distribution (`clock_trunk.tcl`,
@@ -165,34 +150,23 @@ Closed:
 Open (signoff/pending lists each with its figure):
 
 - the top of the current RTL and clock scripts (run top-route-5) is
-  routed clean and through its third ECO (commit c2257fa), whose full
-  sign-off run leaves setup -244.6 ps at SS on one scan pipeline
-  endpoint, slew on four to five pins a corner (two of them at the inputs
-  of the ECO's own delay cells, one at the end of a 144 um wire from the
-  strongest buffer, three at leaf clock buffers of one gated tree at FF)
-  and clock slew 80.5 ps at nine scan-band clock pins; its routing fails
-  on one M2 spacing marker at an SRAM's pins, and its drc on four M9
-  steps at the ends of the widened edge-strip straps, which the ECO's
-  grid edits now redraw (not yet run);
-- the ECO's repair sizes the drivers of the nets it makes for wires of
-  no length until the next extraction; the fix (a placement estimate for
-  every net, read over by the extraction, and read again ahead of each
-  repair), setup sizing on the input ports' paths and repeaters for the
-  long leaf wires of the tree are in the fourth ECO (commit 3882121),
-  which finished just before this commit (3 hours 9 minutes on twelve
-  threads) with no setup or hold miss in the flow's own timing; its
-  sign-off is still to come;
-- hold buffers stay far above the 1,000 aimed at (2,933 named hold
-  buffers after the third ECO);
+  routed and through its fourth ECO (commit 3882121), whose full
+  sign-off run leaves three M2 spacing markers in the routing check
+  (VIA23s 27 nm outside `u_mdl_b1.u_ram` and `u_tile1`) and six slew
+  pins at the ends of routes round `u_tile1`; the closing ECO
+  (`make top-eco2`, commit e9ebbd6), which addresses both, was running
+  at this commit and has no sign-off yet;
+- hold buffers stay far above the 1,000 aimed at (2,873 named hold
+  buffers after the fourth ECO);
 - the drop: sign-off's figures at a tile's single current node (1.89%
   VDD, 2.12% VSS) are `tool:` rows; over the top's own cells the same run
   reads 1.09% and 1.24%, and the own check with the tiles spread passes
   (`make check-ir-top`, 1.07% and 1.01% through the hierarchy);
-- our own checks on the third ECO's database that fail: flat timing
-  (the same scan pipeline setup path, hold -18.6 ps at SS on the ECO's
-  own extraction, hold -5.3 ps at FF into `u_tile5`) and the port
-  registers' clock arrivals (45.8 ps from the mean at SS against 30 ps);
-  the scan shift simulation passes all 37 chains;
+- our own checks on the fourth ECO's database that fail: flat timing
+  (hold -13.6 ps at SS on stream input registers, where the flat mean
+  arrival counts the tiles' registers) and the port registers' clock
+  arrivals (44.7 ps from the mean at SS against 30 ps); the scan shift
+  simulation passes all 37 chains;
 - release 1.0 waits for the top's closure.
 
 ## Building and testing
