@@ -158,6 +158,19 @@ slew, capacitance or fanout, no unconstrained endpoint and no
 exception, and it uses the flow's extracted SPEF of each level
 (``CHECKS_FLAT_TILE_SPEF`` names another tile SPEF).
 
+A fault of the check, not yet mended: the SDC picks the register that
+the port budgets refer to when it is read, and the check reads it before
+the parasitics and with the tiles' registers among the rest. On the
+closing ECO's database of top-route-5 that register lies at 393.9 ps at
+SS once the parasitics are read, 70.7 ps ahead of the mean of the top's
+own registers (464.6 ps), which the specification's budgets count from.
+Hold from the input ports and setup to the output ports are therefore
+judged about 70 ps harder than the specification sets, and setup from
+the input ports and hold to the output ports about 70 ps easier, so the
+check is optimistic on those two; the stream input registers' hold
+misses at SS (-13.5 ps) come from it. Sign-off, whose reference is the
+top's own registers, judges all four.
+
 Static drop with the tiles spread
 ---------------------------------
 

@@ -12,13 +12,14 @@ These notes describe the top of run top-route-5 (flow files of commit
 924cf0c) and the tile of run tile-route-1 (commit b4e37a0). The tile
 gives SIGNOFF PASS, and its rebuild at 924cf0c gave the same final
 database. The top of top-route-5 came out of detailed routing with no
-DRC violation and has been through its third ECO (commit c2257fa), which
-balances the clock branches on the routed wires, adds via stacks beside
-the SRAM edges, resizes the cells on each input port's path for hold and
-then repairs in rounds. A full sign-off run on the ECO's database gave
-SIGNOFF FAIL (routing and drc fail on one and four markers; setup,
-slew, clock slew and the drop are open); its misses are listed at the
-end. Unless a figure names the third ECO, the figures below are still
+DRC violation and has been through its fourth ECO (commit 3882121),
+which balances the clock branches on the routed wires, splits long leaf
+wires, adds via stacks beside the SRAM edges, resizes the cells on each
+input port's path for hold and then repairs in rounds, and a closing ECO
+(commit e9ebbd6) on that database. A full sign-off run on the closing
+ECO's database passes every check but the static drop, whose two rows
+are faults of the analysis (``tool:`` rows); its open items are listed at
+the end. Unless a figure names an ECO, the figures below are still
 those of the routed top before its ECOs, from sign-off at stage base
 (every layout check except ``drc`` and ``lvs``, without the bench
 checks) and from our own checks on that database; the ECOs changed the
@@ -27,8 +28,8 @@ them and are to be measured again on the database that is signed off.
 
 Where top-route-5 has no figure, we give that of run top-route-3 after
 its ECO (flow files of commit 61e61f7, RTL before the changes after
-freeze) and name that run. The hand-off views of ``make handoff`` are
-still those of top-route-3.
+freeze) and name that run. The hand-off views of ``make handoff`` come
+from the closing ECO's database of top-route-5.
 
 Port lists, the register map and the stream formats are in the interface
 description (Caruaru-PROP interface, Top ports, Register map and Stream
@@ -294,8 +295,10 @@ mean insertion delay (tile-route-1):
 The top's tree of top-route-5 sets each tile clock pin ahead of the top's
 register mean by the tile's own insertion delay (198.5 ps at SS), so that
 the tiles' registers sit at that mean (Caruaru-PROP specification,
-Clocks and scan). Where they lie on the routed top has not been
-measured. In top-route-3, on the stock tree of top-route-2 rebuilt with
+Clocks and scan). On the routed top after its closing ECO they lie 37 to
+54 ps after it at SS: the top's registers average 464.6 ps and each
+tile's registers 501.9 to 518.9 ps (own probe with flat timing's inputs,
+``func``, SS). In top-route-3, on the stock tree of top-route-2 rebuilt with
 the same figures, the tiles' registers were clocked 19 to 39 ps after the
 top's mean at SS.
 
@@ -308,8 +311,10 @@ hand-off SDC of top-route-3 that reference is resolved to a register
 clocked at the mean (``-reference_pin`` on
 ``u_mux.mux_yst_q[19]$_DFF_P_/CLK`` for ``clk`` and
 ``u_host.u_hclk_side.busy_q$_SDFFE_PP0P_/CLK`` for ``hclk``).
-Top-route-5 has no hand-off SDC yet. In its sign-off the reference
-register lies at the mean of 469.2 ps at SS. The minimum delay is 0 on
+In the hand-off SDC of top-route-5 after its closing ECO the reference
+registers are ``u_result.g_entry[2].res_skid_q[1]$_DFF_P_/CLK`` for
+``clk`` and ``u_host.u_hclk_side.count_before_q[2]$_DFFE_PP_/CLK`` for
+``hclk``; in its sign-off the ``clk`` mean lies at 464.9 ps at SS. The minimum delay is 0 on
 every port.
 
 .. list-table::
@@ -587,10 +592,9 @@ Hand-off views
 ``make handoff`` copies the views of both levels into
 ``build/handoff/prop_top`` and ``build/handoff/prop_tile``, each from its
 level's ECO database. The tile's come from that of tile-route-1, the
-database that its full sign-off run judged. The views have not been
-written from the third ECO's database of top-route-5, so top-route-5 has
-no hand-off views yet. The top's views
-built so far come from the ECO database of top-route-3.
+database that its full sign-off run judged. The top's come from the
+closing ECO's database of top-route-5 (stage eco2), the database that
+its last full sign-off run judged.
 
 .. list-table::
    :header-rows: 1
@@ -681,27 +685,17 @@ Open misses
 -----------
 
 signoff/pending lists these items for the top of top-route-5 after its
-fourth ECO (commit 3882121, full sign-off run; Top closure run
-(top-route-5), Fourth ECO). The tile has none. Setup and hold pass at
-SS, TT and FF in both modes, and so do clock slew, port skew, drc and
-lvs. The closing ECO (flow files of commit e9ebbd6) addresses the
-routing markers and the slew pins; it has not reached sign-off at the
-time of this revision.
+closing ECO (commit e9ebbd6, full sign-off run; Top closure run
+(top-route-5), Full sign-off of the closing ECO). The tile has none.
+Setup and hold pass at SS, TT and FF in both modes, and so do slew,
+capacitance, clock slew, port skew, routing, drc and lvs. Sign-off's
+open items are the two drop rows.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - ``prop_top:electrical``
-     - 6 pins over the 0.32 ns slew limit at SS, TT and FF, in both
-       modes, worst 0.4175 ns at SS (``scan_pipe_in_q[20]/D``), all at
-       the ends of two-pin nets whose route goes round ``u_tile1``;
-       capacitance passes
-   * - ``prop_top:routing``
-     - three M2 spacing markers, VIA23s on the first M3 track outside an
-       upright block edge: ``u_mdl_b1.u_ram`` at 13.061 361.305 um and
-       ``u_tile1`` at 341.989 112.509 and 119.493 um
    * - ``prop_top:ir:drop/VDD``
      - 1.89% (13.3 mV at ``u_tile7``) against 1.6% at a tile's single
        current node, listed as a fault of the analysis. The top's own
@@ -713,27 +707,32 @@ time of this revision.
        The own check gives 0.62% at the tiles and 1.24% over the top's
        cells and SRAMs.
    * - ``flat_timing``
-     - on the ECO's own extraction, ``func`` setup +23.6 ps and hold
-       -13.6 ps at SS (``s_wf_tdata[169]`` into
-       ``u_wf_fill.in_data_q[169]``: the flat mean clock arrival counts
-       the tiles' registers, so the input ports' hold reference is
-       393.9 ps, against 465.4 ps in sign-off, which passes these
-       paths); ``func`` FF and ``shift`` pass. Hold inside a tile
-       +7.0 ps at FF.
+     - on the ECO's own extraction, ``func`` setup +4.4 ps and hold
+       -13.5 ps at SS on the stream input registers; the check picks the
+       ports' reference register before reading the parasitics, and it
+       lies 70.7 ps ahead of the top's mean once they are read, while
+       sign-off passes these paths. ``func`` FF and ``shift`` pass. Hold
+       inside a tile +7.0 ps at FF.
    * - ``clock_latency_ports``
-     - ``clk`` port registers within 44.7 ps of the mean at SS (51 of
-       1,122 beyond 30 ps) and 40.0 ps at FF (25), own script. ``hclk``
+     - ``clk`` port registers within 44.2 ps of the mean at SS (53 of
+       1,122 beyond 30 ps) and 40.7 ps at FF (19), own script. ``hclk``
        lies within 15.4 ps, the tile within 22.8 ps at SS and 15.5 ps at
        FF.
    * - ``top_cells``
-     - 34,970 standard cells against the ceiling of 36,000 (sign-off's
+     - 34,983 standard cells against the ceiling of 36,000 (sign-off's
        size check passes), 2,873 of them named hold buffers, far above
        the 1,000 aimed at.
    * - ``top_eco_rounds``
      - a round of the top's ECO takes 36 to 57 minutes on twelve threads
-       (3 h 9 min for the fourth ECO), nearly all of it detailed
-       routing.
+       (3 h 9 min for the fourth ECO, 46 min for the closing ECO),
+       nearly all of it detailed routing; markers alone start no round.
    * - ``top_route_5``
      - the current RTL and clock scripts are routed and through the
-       fourth ECO with a full sign-off run; the closing ECO has no
-       sign-off yet.
+       fourth and the closing ECO, with a full sign-off run that leaves
+       only the drop rows open.
+   * - ``tile_input_slew``
+     - 765 of the 3,024 tile input pins see more than 320 ps of slew at
+       SS, worst 737.8 ps (``u_tile1/in_yst[137]``), on the fourth ECO's
+       database (own probe). The tile's views set no slew limit at its
+       pins and its own sign-off drove them from a BUFx4, so no check
+       judges the slew at the tile's first cells.

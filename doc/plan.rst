@@ -1064,6 +1064,26 @@ crossing of a rail with a strap of its net that lies at least 0.5 um
 inside the rail and has none, as a copy of the nearest stack on the same
 strap, and routes the signal wires that were in its way again.
 
+Two faults of the routed top are left to a closing ECO after the top's
+ECO, on its database and with sign-off's parasitics of it:
+
+- A VIA23 on the first M3 track outside an upright edge of a block, 27 nm
+  out, ends its M2 enclosure 13 nm from the block's M2 obstruction, where
+  M2 wants 18 nm (25 nm at a line end), and the router does not move it
+  (three markers against ``u_mdl_b1.u_ram`` and ``u_tile1`` after the
+  fourth ECO of run top-route-5). V2 obstructions of the cut's size on
+  every M3 track whose via would reach that close bar those tracks to
+  vias beside every block; a via on the next track keeps 18 nm of cut
+  spacing to them. The nets of the last route's markers are routed again.
+- A two-pin net whose route goes round a block, where both L-shaped
+  connections between its pins would cross a block, cannot be buffered
+  by the flow's repair, which places along the straight tree. Six such
+  nets round ``u_tile1`` ended over the 320 ps slew limit (fourth ECO).
+  Where the load's slew is over the ECO's slew target, the net gets a
+  repeater of its driver's cell half-way along its global route, at the
+  nearest point outside any block. The tiles' input pins carry no slew
+  limit in their views and are left out.
+
 Budgets
 ~~~~~~~
 

@@ -321,4 +321,21 @@ Each row names the commit whose files made it.
        6 slew pins on routes round ``u_tile1``
      - 4,909 (sign-off); 34,970 cells (own count)
      - `top closure run <prop_top/closure.rst>`_
+   * - top-route-5 eco2
+     - prop_top, the fourth ECO's database through the closing ECO:
+       V2 keep-outs beside the blocks' upright edges with the marked
+       nets rerouted, repeaters half-way along routes round a block
+       (twelve threads)
+     - e9ebbd6
+     - ECO written after round 1 (46 minutes), GDS; full sign-off run
+       (routing and electrical failed only on their stale pending rows,
+       since removed; open: ir, ``tool:`` rows)
+     - +4.4 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF; +11.9 at SS)
+     - 0
+     - routing clean (0 router violations); drc passes (441 of 2,204
+       windows); lvs passes; no slew or capacitance miss
+     - 4,912 (sign-off); 34,983 cells (own count)
+     - `top closure run <prop_top/closure.rst>`_
 

@@ -15,34 +15,33 @@ and its final database came out byte for byte as the one its committed
 abstracts name, with the same sign-off figures as run tile-route-1
 (runs/signoff.csv).
 
-`prop_top` is not signed off. Its current design (run top-route-5: the
-RTL changed after freeze, the designed clock trunk with a tap per region,
-the edge bump columns; flow files of commit 924cf0c) came out of
-detailed routing with no violation in the router's own check and has
-been through its fourth ECO (commit 3882121, `make top-eco`): a round
-that balances the clock branches on their routed wires, gives the far
-loads of long leaf wires a repeater and mends the grid, then three
-repair rounds that resize the cells on each input port's path for hold
-before the flow's repair, each round rerouted, extracted and timed
-inside the stage, with placement estimates for the nets that a repair
-makes. The full `signoff` run on its database (runs/prop_top/closure.rst,
-Fourth ECO) passes setup and hold at SS, TT and FF in both modes
-(setup +23.6 ps at SS, hold +4.8 ps at FF), clock slew (41.8 ps against
-60 ps) and port skew, drc, lvs, the benches, coverage, mutants,
-gate-level simulation, equivalence, structure, crossings, grid, power
-and the constraint checks. It leaves open three M2 spacing markers in
-the routing check, VIA23s on the first M3 track outside an upright
-block edge, six slew pins (417.5 ps worst, against 320 ps), all at the
-ends of routes that go round `u_tile1`, and the drop (1.89% VDD and
-2.12% VSS at a tile's single current node, `tool:` rows; the top's own
-cells read 1.09% and 1.24%). The closing ECO (`make top-eco2`, commit
-e9ebbd6) runs the ECO again on that database with V2 keep-outs beside
-the blocks' upright edges and repeaters half-way along the routes round
-a block; it was running at this commit, and sign-off now judges its
-database (stage eco2). The targets table gives the fourth ECO's
-sign-off. Each open item is listed in signoff/pending.
+`prop_top` is not signed off, and only the drop analysis holds it back.
+Its current design (run top-route-5: the RTL changed after freeze, the
+designed clock trunk with a tap per region, the edge bump columns; flow
+files of commit 924cf0c) came out of detailed routing with no violation
+in the router's own check and has been through its fourth ECO (commit
+3882121, `make top-eco`) and a closing ECO (commit e9ebbd6,
+`make top-eco2`). The fourth ECO balances the clock branches on their
+routed wires, gives the far loads of long leaf wires a repeater and
+mends the grid, then repairs in three rounds with placement estimates
+for the nets that a repair makes. The closing ECO runs the same stage
+on its database with V2 keep-outs beside the blocks' upright edges and
+repeaters half-way along the routes that go round a block. The full
+`signoff` run on the closing ECO's database (runs/prop_top/closure.rst,
+Full sign-off of the closing ECO) passes setup and hold at SS, TT and FF
+in both modes (setup +4.4 ps at SS, hold +4.0 ps at FF), slew and
+capacitance, clock slew (41.8 ps against 60 ps) and port skew
+(44.7 ps against 50 ps), routing, drc, lvs, the benches, coverage,
+mutants, gate-level simulation, equivalence, structure, crossings,
+grid, power and the constraint checks. It leaves open the static drop
+at SS, 1.89% VDD and 2.12% VSS against 1.6%, both at the single node at
+which the analysis draws a tile's whole current: these are `tool:` rows,
+the top's own cells read 1.09% and 1.24% in the same run, and our own
+check with the tiles' current spread over their pins stands in
+(`make check-ir-top`). Each open item, our own checks' misses included,
+is listed in signoff/pending.
 
-![prop_top routed (run top-route-5 after its fourth ECO)](runs/prop_top/routed.png)
+![prop_top routed (run top-route-5 after its closing ECO)](runs/prop_top/routed.png)
 
 The RTL was frozen at commit 1b3f144 (specification, opening section);
 the changes after it are listed there with the report lines that called
@@ -56,21 +55,21 @@ with its commit. Placement and global-route figures use estimated wires.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same database at 924cf0c |
-| compute clock, top | 1.0 GHz at SS with OCV | after the fourth ECO (full sign-off, 3882121): setup +23.6 ps at SS, +106.0 ps at TT, +147.7 ps at FF, hold +11.9, +8.3 and +4.8 ps, in both modes (pass); flat (the ECO's own extraction): setup +23.6 ps, hold -13.6 ps at SS on stream input registers (the flat mean arrival counts the tiles' registers), hold +2.9 ps at FF. Third ECO (c2257fa): setup -244.6 ps at SS on one endpoint. Second ECO (8728078): setup -230.3 ps, hold -10.8 ps at SS. Routed, before the ECOs: setup -30.2 ps, hold -66.9 ps at SS (813 input-port endpoints). Full sign-off of top-route-3 after its ECO: setup -26.3 ps, hold passes (61e61f7) | top-route-5 eco4c, 3882121 |
+| compute clock, top | 1.0 GHz at SS with OCV | after the closing ECO (full sign-off, e9ebbd6): setup +4.4 ps at SS, +130.8 ps at TT, +178.3 ps at FF, hold +11.9, +8.3 and +4.0 ps, in both modes (pass); flat (the ECO's own extraction): setup +4.4 ps, hold -13.5 ps at SS on stream input registers (against a port reference register that the flat check picks before the parasitics, 70.7 ps ahead of the top's mean), hold +1.4 ps at FF. Fourth ECO (3882121): setup +23.6 ps, hold +4.8 ps. Third ECO (c2257fa): setup -244.6 ps at SS on one endpoint. Second ECO (8728078): setup -230.3 ps, hold -10.8 ps at SS. Routed, before the ECOs: setup -30.2 ps, hold -66.9 ps at SS (813 input-port endpoints). Full sign-off of top-route-3 after its ECO: setup -26.3 ps, hold passes (61e61f7) | top-route-5 eco2, e9ebbd6 |
 | tile latency | fixed, at most 36 cycles | 33 cycles, equal in every instance | tile bench, top bench |
 | plane rate | 160 cycles a plane | 160 (`plane_cycles`, 16-plane workload) | top bench `workload` |
 | bit-exact results | reference model | every beat of every bench run | both benches |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI, b32f063 |
 | tile cells | about 24,000 (limit 48,000) | 26,584 after synthesis, 29,288 routed | tile-route-1; rebuilt at 924cf0c |
-| top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 34,970 after the fourth ECO (own count without taps, fill and decap; sign-off size passes), of which 2,873 named hold buffers (2,675 from the tree and global route); 35,031 after the third ECO; 34,558 routed before the ECOs (top-route-3: 40,917 final) | top-route-5 eco4c, 3882121 |
+| top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 34,983 after the closing ECO (own count without taps, fill and decap; sign-off size passes), of which 2,873 named hold buffers (2,675 from the tree and global route); 35,031 after the third ECO; 34,558 routed before the ECOs (top-route-3: 40,917 final) | top-route-5 eco2, e9ebbd6 |
 | tile utilization | 58% at start | 57.8% at the floorplan, 61.9% routed (own script) | tile-route-1 |
-| top utilization | 50% | 50.1% at the floorplan, 50.6% after the fourth ECO, core 372.2 x 570.8 um (own script) | top-route-5 eco4c, 3882121 |
+| top utilization | 50% | 50.1% at the floorplan, 50.6% after the closing ECO, core 372.2 x 570.8 um (own script) | top-route-5 eco2, e9ebbd6 |
 | SLVT share | at most 28% a level | tile 4.0%, top 11.5% after the fourth ECO (own script) | tile-route-1; top-route-5 eco4c, 3882121 |
-| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the fourth ECO 44.7 ps at SS, 40.0 ps at FF (fail against 30 ps; sign-off's 50 ps port-skew window passes at SS, TT and FF, 45.3 ps), hclk within 15.5 ps; third ECO 45.8 and 38.6 ps; before the ECOs 68.7 ps at SS, 55.3 ps at FF; top-route-3: 182.4 ps at SS | tile-route-1; top-route-5 eco4c, 3882121 |
+| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the closing ECO 44.2 ps at SS, 40.7 ps at FF (fail against 30 ps; sign-off's 50 ps port-skew window passes at SS, TT and FF, 44.7 ps), hclk within 15.6 ps; the tiles' registers 37 to 54 ps after the top's mean at SS (own probe); fourth ECO 44.7 and 40.0 ps; before the ECOs 68.7 ps at SS, 55.3 ps at FF; top-route-3: 182.4 ps at SS | tile-route-1; top-route-5 eco2, e9ebbd6 |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the fourth ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS (the same after the third ECO); own check with the tiles spread, on the third ECO's database (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco3, c2257fa |
-| routing, DRC, LVS | clean | tile clean; top after the fourth ECO: lvs and drc pass (441 of 2,204 windows), routing 3 M2 spacing markers at upright block edges; after the third ECO drc had 4 M9.L.1 markers at the grid's widened strap ends; top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco4c, 3882121; top-route-3 |
-| flat timing | both levels met together | after the fourth ECO (the ECO's own extraction): `func` setup +23.6 ps and hold -13.6 ps at SS (fail; stream input registers, against a mean arrival that counts the tiles' registers), `func` FF and `shift` at SS and FF pass; hold inside a tile +7.0 ps at FF; third ECO: setup -191.6 ps, hold -18.6 ps at SS | top-route-5 eco4c, 3882121 |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the closing ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS (the same after the third and fourth ECO); own check with the tiles spread, on the third ECO's database (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco3, c2257fa |
+| routing, DRC, LVS | clean | tile clean; top after the closing ECO: routing, drc (441 of 2,204 windows) and lvs pass; the fourth ECO left 3 M2 spacing markers at upright block edges, the third 4 M9.L.1 drc markers at the grid's widened strap ends; top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco2, e9ebbd6; top-route-3 |
+| flat timing | both levels met together | after the closing ECO (the ECO's own extraction): `func` setup +4.4 ps and hold -13.5 ps at SS (fail; stream input registers, against a port reference register that the check picks before the parasitics), `func` FF and `shift` at SS and FF pass; hold inside a tile +7.0 ps at FF; fourth ECO: hold -13.6 ps at SS; third ECO: setup -191.6 ps, hold -18.6 ps at SS | top-route-5 eco2, e9ebbd6 |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
 the synthesized netlist with scan flops:
@@ -126,13 +125,13 @@ Closed:
   been seen to fail on a bad input, flat timing on the real top;
 - the hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF, SDC), built from the databases of
-  tile-route-1 and top-route-3, the tile's SS and FF abstracts committed
+  tile-route-1 and of the closing ECO of top-route-5, the tile's SS and FF abstracts committed
   in flow/prop_tile/abstract with their accuracy against flat timing
   (optimistic for setup by up to 153 ps at SS, so the boundary is judged
   flat), the slice report (runs/prop_tile/slices.rst) and the
-  integration notes (doc/integration.rst), which list the fourth ECO's
-  misses and otherwise describe the routed top of top-route-5 before its
-  ECOs;
+  integration notes (doc/integration.rst), which list the closing ECO's
+  open items and otherwise describe the routed top of top-route-5 before
+  its ECOs;
 - the top's designed clock distribution (`clock_trunk.tcl`,
   `cts_repair.tcl`; specification, Clocks and scan;
   runs/prop_top/clock_tree.rst) and the edge bump columns, run with the
@@ -142,31 +141,34 @@ Closed:
   and time again inside the stage and write each round's database before
   its extraction (`flow/common/eco.tcl`), tried on the tile through one
   round, whose in-stage extraction equalled sign-off's, and run on the
-  top through four rounds (third top ECO, commit c2257fa): port skew
-  within sign-off's window at every corner, hold met at every corner,
-  lvs passing, from 931 hold, 199 slew and 2 setup endpoints in the
-  flow's timing to 1, 7 and 1.
+  top through four rounds (fourth top ECO, commit 3882121), from 931
+  hold, 199 slew and 2 setup endpoints in the flow's timing to none but
+  6 slew pins, and through a closing round on its database (commit
+  e9ebbd6) with V2 keep-outs at the blocks' upright edges and repeaters
+  on the routes round a block, after which sign-off passes everything
+  but the drop's `tool:` rows.
 
 Open (signoff/pending lists each with its figure):
 
-- the top of the current RTL and clock scripts (run top-route-5) is
-  routed and through its fourth ECO (commit 3882121), whose full
-  sign-off run leaves three M2 spacing markers in the routing check
-  (VIA23s 27 nm outside `u_mdl_b1.u_ram` and `u_tile1`) and six slew
-  pins at the ends of routes round `u_tile1`; the closing ECO
-  (`make top-eco2`, commit e9ebbd6), which addresses both, was running
-  at this commit and has no sign-off yet;
+- the top's static drop at a tile's single current node in sign-off
+  (1.89% VDD, 2.12% VSS against 1.6%), `tool:` rows; over the top's own
+  cells the same run reads 1.09% and 1.24%, and the own check with the
+  tiles spread passed on the third ECO's database (1.07% and 1.01%
+  through the hierarchy against 2%; it was started on the closing ECO's
+  database, see the closure record for its figure);
+- the slew at the tiles' input pins, which no check judges: 765 of
+  3,024 over 320 ps at SS on the fourth ECO's database, worst 737.8 ps
+  (own probe; the tiles' views set no limit there);
 - hold buffers stay far above the 1,000 aimed at (2,873 named hold
-  buffers after the fourth ECO);
-- the drop: sign-off's figures at a tile's single current node (1.89%
-  VDD, 2.12% VSS) are `tool:` rows; over the top's own cells the same run
-  reads 1.09% and 1.24%, and the own check with the tiles spread passes
-  (`make check-ir-top`, 1.07% and 1.01% through the hierarchy);
-- our own checks on the fourth ECO's database that fail: flat timing
-  (hold -13.6 ps at SS on stream input registers, where the flat mean
-  arrival counts the tiles' registers) and the port registers' clock
-  arrivals (44.7 ps from the mean at SS against 30 ps); the scan shift
-  simulation passes all 37 chains;
+  buffers after the closing ECO);
+- our own checks on the closing ECO's database that fail: flat timing
+  (hold -13.5 ps at SS on stream input registers, against a port
+  reference register that the check picks before reading the
+  parasitics, 70.7 ps ahead of the top's mean; the check is not yet
+  mended) and the port registers' clock arrivals (44.2 ps from the mean
+  at SS against 30 ps); the tiles' registers lie 37 to 54 ps after the
+  top's mean at SS, where the specification puts them on it; the scan
+  shift simulation passes all 37 chains;
 - release 1.0 waits for the top's closure.
 
 ## Building and testing
@@ -189,14 +191,14 @@ early sign-off of both levels. Flow stages rerun only when the content of
 their inputs changes.
 
 Flow targets run by level and stage (`make tile-eco`, `make tile-views`,
-`make top-route`, `make top-eco`, `make top-views`; see the Makefile).
+`make top-route`, `make top-eco`, `make top-eco2`, `make top-views`; see the Makefile).
 `make handoff` collects the hand-off views of both levels (GDS, abstract
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in build/handoff,
 and `make -k signoff` rebuilds every level from a clean checkout and runs
 `signoff` and our own checks; it takes hours. Build output goes to
 `build/`. A top detailed route takes up to 32 GB (31.4 GB in
-top-route-5; 35 GB in the third ECO on twelve threads,
-`make top-eco TOP_ROUTE_CORES=12`), so only one runs at a time on a
+top-route-5; 39.3 GB in the closing ECO on twelve threads,
+`make top-eco2 TOP_ROUTE_CORES=12`), so only one runs at a time on a
 48 GB machine; the whole
 rebuild of both levels to the routed top took about three and a half
 hours on 15 cores.
