@@ -123,16 +123,18 @@ Flat timing
 -----------
 
 Flat timing must meet, with setup and hold slack of at least 0 in
-every mode and at both corners. The script reads the top's final netlist and the
-tile's final netlist together in OpenSTA and links them at
-``prop_top``, so that every path into, out of and inside a tile runs
+every mode and at both corners. The script reads the top's final
+netlist and the tile's final netlist together in OpenSTA and links them
+at ``prop_top``, so that every path into, out of and inside a tile runs
 through the tile's own cells. The kit's LVT and SLVT Liberty and the RVT
 sequential and buffer views are read for the corner, as in the flows,
-with the SRAMs' typical views. The tile's abstract Liberty is not read.
+with the SRAMs' typical views. The tile's abstract Liberty is read only
+by the reference session (below).
 
 The top's SPEF is read for the top's nets and the tile's SPEF once for
-each of the eight instances (``read_spef -path``). The top's SDC is read
-with ``SIGNOFF_MODE`` set, and it sets the derates that sign-off
+each of the eight instances (``read_spef -path``). The top's SDC, as
+the reference session writes it, is read with ``SIGNOFF_MODE`` set, and
+it sets the derates that sign-off
 requires, 5% early and late on cells and nets and 10% on the SRAMs. One
 session covers one mode and one corner, so ``check-flat-timing`` runs
 four sessions (``check-flat-timing-func-slow`` and so on) and may run
@@ -158,18 +160,26 @@ slew, capacitance or fanout, no unconstrained endpoint and no
 exception, and it uses the flow's extracted SPEF of each level
 (``CHECKS_FLAT_TILE_SPEF`` names another tile SPEF).
 
-A fault of the check, not yet mended: the SDC picks the register that
-the port budgets refer to when it is read, and the check reads it before
-the parasitics and with the tiles' registers among the rest. On the
-closing ECO's database of top-route-5 that register lies at 393.9 ps at
-SS once the parasitics are read, 70.7 ps ahead of the mean of the top's
-own registers (464.6 ps), which the specification's budgets count from.
-Hold from the input ports and setup to the output ports are therefore
-judged about 70 ps harder than the specification sets, and setup from
-the input ports and hold to the output ports about 70 ps easier, so the
-check is optimistic on those two; the stream input registers' hold
-misses at SS (-13.5 ps) come from it. Sign-off, whose reference is the
-top's own registers, judges all four.
+The SDC picks the register that the port budgets refer to, the one
+nearest the mean clock arrival, when it is read. Read in the flat
+session, before the parasitics and with the tiles' registers among the
+rest, it picked one that lay at 393.9 ps at SS once the parasitics were
+read, 70.7 ps ahead of the top's own registers' mean (464.6 ps), which
+the specification's budgets count from (closing ECO of top-route-5).
+Hold from the input ports and setup to the output ports were then judged
+about 70 ps harder, and setup from the input ports and hold to the
+output ports about 70 ps easier, than specified; the stream inputs'
+hold missed by 13.5 ps at SS. So a session of its own now resolves the
+references first (``scripts/port_reference.tcl``): it reads the top's
+netlist with the tile's Liberty view for the corner, the top's SPEF, the
+SDC in the session's mode and the SPEF again, reports each clock's mean
+and reference register, and writes the SDC with the reference pins
+named, which the flat session reads instead of the top's SDC. On the
+same database the ``clk`` reference then lies at the mean (464.4 ps
+against 464.4 ps at SS, 289.6 against 289.6 ps at FF), and flat timing
+passes in both modes at both corners. The reference session fails on a
+missing input, and ``check-flat-timing-fails`` runs it without the
+tile's view.
 
 Static drop with the tiles spread
 ---------------------------------
@@ -311,7 +321,27 @@ instances.
        the drop check with every power tripled fails (VDD 2.00% at the
        tiles)
 
-The failing figures are listed in signoff/pending (``flat_timing``,
-``clock_latency_ports``, and the VSS drop under ``prop_top:ir:drop/VSS``).
-The drop check ran on the final top of top-route-3 with the power report
-of its full sign-off run; it has not run on any other database.
+On the closing ECO's database of top-route-5 (commit e9ebbd6; build
+directories build/checks_eco10, and build/checks_ref for flat timing
+with the reference session), the top's checks give:
+
+- SLVT share and utilization pass (50.1% at the floorplan, 50.6%
+  final);
+- port registers: ``clk`` within 44.2 ps of the mean at SS and 40.7 ps
+  at FF (fail against 30 ps), ``hclk`` within 15.6 and 9.2 ps;
+- flat timing passes: ``func`` SS setup +4.4 ps and hold +11.9 ps,
+  ``func`` FF hold +1.4 ps, ``shift`` SS hold +11.9 ps and FF +1.4 ps,
+  hold inside a tile +25.1 ps at SS and +7.0 ps at FF. Before the
+  reference session, the same database missed hold at SS by 13.5 ps;
+- the drop with the tiles in parts passes (VDD 1.09% over the top's
+  cells and 0.68% at the tiles, VSS 1.24% and 0.62%);
+- the top's scan shift passes all 37 chains;
+- the flat-timing failure cases fail as expected (setup -940.2 ps with
+  the tile's SPEF scaled; the reference session without the tile's
+  view).
+
+The failing figure is listed in signoff/pending
+(``clock_latency_ports``). The drop check ran on the final top of
+top-route-3, on the third ECO's database and on the closing ECO's
+database of top-route-5, each with the power report of its full
+sign-off run.

@@ -311,10 +311,11 @@ hand-off SDC of top-route-3 that reference is resolved to a register
 clocked at the mean (``-reference_pin`` on
 ``u_mux.mux_yst_q[19]$_DFF_P_/CLK`` for ``clk`` and
 ``u_host.u_hclk_side.busy_q$_SDFFE_PP0P_/CLK`` for ``hclk``).
-In the hand-off SDC of top-route-5 after its closing ECO the reference
-registers are ``u_result.g_entry[2].res_skid_q[1]$_DFF_P_/CLK`` for
-``clk`` and ``u_host.u_hclk_side.count_before_q[2]$_DFFE_PP_/CLK`` for
-``hclk``; in its sign-off the ``clk`` mean lies at 464.9 ps at SS. The minimum delay is 0 on
+In the hand-off SDC of top-route-5 after its closing ECO, resolved after
+the parasitics, the reference registers are
+``u_mdl_fill.in_data_q[249]$_DFF_P_/CLK`` for ``clk`` and
+``u_host.u_hclk_side.held_nplanes_q[8]$_DFFE_PP_/CLK`` for ``hclk``; in
+its sign-off the ``clk`` mean lies at 464.9 ps at SS. The minimum delay is 0 on
 every port.
 
 .. list-table::
@@ -689,7 +690,8 @@ closing ECO (commit e9ebbd6, full sign-off run; Top closure run
 (top-route-5), Full sign-off of the closing ECO). The tile has none.
 Setup and hold pass at SS, TT and FF in both modes, and so do slew,
 capacitance, clock slew, port skew, routing, drc and lvs. Sign-off's
-open items are the two drop rows.
+open items are the two drop rows; our own flat timing passes in both
+modes at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -706,13 +708,11 @@ open items are the two drop rows.
        of the analysis. The top's own cells read at most 1.24% (8.7 mV).
        The own check gives 0.62% at the tiles and 1.24% over the top's
        cells and SRAMs.
-   * - ``flat_timing``
-     - on the ECO's own extraction, ``func`` setup +4.4 ps and hold
-       -13.5 ps at SS on the stream input registers; the check picks the
-       ports' reference register before reading the parasitics, and it
-       lies 70.7 ps ahead of the top's mean once they are read, while
-       sign-off passes these paths. ``func`` FF and ``shift`` pass. Hold
-       inside a tile +7.0 ps at FF.
+   * - ``sdc_reference``
+     - the top's ECO and the tile's hand-off SDC pick the port budgets'
+       reference register before any parasitics; the top's hand-off SDC
+       and flat timing now pick it after them (before, the top's named a
+       register 19.9 ps after the mean at SS)
    * - ``clock_latency_ports``
      - ``clk`` port registers within 44.2 ps of the mean at SS (53 of
        1,122 beyond 30 ps) and 40.7 ps at FF (19), own script. ``hclk``

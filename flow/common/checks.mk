@@ -106,14 +106,18 @@ check-port-clocks-fails:
 
 # FLAT TIMING
 # Both levels' final netlists with their parasitics, the tile's read once for each of its eight instances, in one
-# sta session for each mode and corner.
+# sta session for each mode and corner. A session before it resolves the SDC's port references on the top with the
+# tile's view and the top's parasitics (scripts/port_reference.tcl), and the flat session reads the SDC it writes.
 CHECKS_FLAT_SCENES := $(foreach mode,func shift,$(addprefix $(mode)-,$(CHECKS_CORNERS)))
 CHECKS_FLAT_TILE_SPEF ?= $(CHECKS_TILE_FINAL)/6_final.spef
-flat_timing = FLAT_TOP_NETLIST=$(CHECKS_TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(CHECKS_TOP_FINAL)/6_final.spef \
-	FLAT_TILE_NETLIST=$(CHECKS_TILE_FINAL)/6_final.v FLAT_TILE_SPEF=$(2) FLAT_SDC=flow/prop_top/prop_top.sdc \
+flat_inputs = FLAT_TOP_NETLIST=$(CHECKS_TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(CHECKS_TOP_FINAL)/6_final.spef \
 	SIGNOFF_MODE=$(word 1,$(subst -, ,$(1))) FLAT_CORNER=$(word 2,$(subst -, ,$(1))) \
-	FLAT_LIBS='$(CHECKS_KIT_$(word 2,$(subst -, ,$(1)))) $(CHECKS_SRAM_LIBS)' FLAT_REPORT_DIR=$(3) \
-	$(CHECKS_STA) scripts/flat_timing.tcl
+	FLAT_LIBS='$(CHECKS_KIT_$(word 2,$(subst -, ,$(1)))) $(CHECKS_SRAM_LIBS)'
+flat_timing = ( mkdir -p $(3) && \
+	$(call flat_inputs,$(1)) FLAT_TILE_VIEW=$(CHECKS_TILE_VIEW_$(word 2,$(subst -, ,$(1)))) \
+	  FLAT_SDC=flow/prop_top/prop_top.sdc FLAT_RESOLVED_SDC=$(3)/resolved.sdc $(CHECKS_STA) scripts/port_reference.tcl && \
+	$(call flat_inputs,$(1)) FLAT_TILE_NETLIST=$(CHECKS_TILE_FINAL)/6_final.v FLAT_TILE_SPEF=$(2) \
+	  FLAT_SDC=$(3)/resolved.sdc FLAT_REPORT_DIR=$(3) $(CHECKS_STA) scripts/flat_timing.tcl )
 
 check-flat-timing: $(addprefix check-flat-timing-,$(CHECKS_FLAT_SCENES))
 
@@ -121,13 +125,18 @@ $(addprefix check-flat-timing-,$(CHECKS_FLAT_SCENES)): check-flat-timing-%:
 	mkdir -p $(CHECKS_BUILD)
 	$(call flat_timing,$*,$(CHECKS_FLAT_TILE_SPEF),$(CHECKS_BUILD)/flat_$*) | tee $(CHECKS_BUILD)/flat_$*.log
 
-# Flat setup must fail at SS with every resistance and capacitance in the tile's SPEF five times its value.
+# Flat setup must fail at SS with every resistance and capacitance in the tile's SPEF five times its value, and the
+# reference session must fail without the tile's view.
 check-flat-timing-fails:
 	mkdir -p $(CHECKS_BUILD)
 	python3 tests/cases/spef_scale.py $(CHECKS_FLAT_TILE_SPEF) $(CHECKS_BUILD)/tile_scaled.spef 5
 	! $(call flat_timing,func-slow,$(CHECKS_BUILD)/tile_scaled.spef,$(CHECKS_BUILD)/flat_scaled) \
 	  | tee $(CHECKS_BUILD)/flat_scaled.log
 	grep -q "^flat_timing: FAIL, func slow: setup slack -" $(CHECKS_BUILD)/flat_scaled.log
+	! $(call flat_inputs,func-slow) FLAT_TILE_VIEW=$(CHECKS_BUILD)/no_tile_view.lib FLAT_SDC=flow/prop_top/prop_top.sdc \
+	  FLAT_RESOLVED_SDC=$(CHECKS_BUILD)/no_tile_view.sdc $(CHECKS_STA) scripts/port_reference.tcl \
+	  | tee $(CHECKS_BUILD)/port_reference_missing.log
+	grep -q "^port_reference: FAIL, missing input: FLAT_TILE_VIEW" $(CHECKS_BUILD)/port_reference_missing.log
 
 # ABSTRACT ACCURACY
 # The top with the tile's committed Liberty views against the flat top, both on the top's sign-off parasitics, in

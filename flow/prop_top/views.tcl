@@ -7,6 +7,10 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
+# The SDC picks the port budgets' reference register when it is read, so the parasitics come first: read before
+# them, the hand-off SDC of the closing ECO of top-route-5 named a register about 20 ps after the mean at SS (own
+# probe). The SDC's port loads change the parasitics' reduction, so they are read again after it.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 read_sdc $::env(TOP_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]

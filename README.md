@@ -55,7 +55,7 @@ with its commit. Placement and global-route figures use estimated wires.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same database at 924cf0c |
-| compute clock, top | 1.0 GHz at SS with OCV | after the closing ECO (full sign-off, e9ebbd6): setup +4.4 ps at SS, +130.8 ps at TT, +178.3 ps at FF, hold +11.9, +8.3 and +4.0 ps, in both modes (pass); flat (the ECO's own extraction): setup +4.4 ps, hold -13.5 ps at SS on stream input registers (against a port reference register that the flat check picks before the parasitics, 70.7 ps ahead of the top's mean), hold +1.4 ps at FF. Fourth ECO (3882121): setup +23.6 ps, hold +4.8 ps. Third ECO (c2257fa): setup -244.6 ps at SS on one endpoint. Second ECO (8728078): setup -230.3 ps, hold -10.8 ps at SS. Routed, before the ECOs: setup -30.2 ps, hold -66.9 ps at SS (813 input-port endpoints). Full sign-off of top-route-3 after its ECO: setup -26.3 ps, hold passes (61e61f7) | top-route-5 eco2, e9ebbd6 |
+| compute clock, top | 1.0 GHz at SS with OCV | after the closing ECO (full sign-off, e9ebbd6): setup +4.4 ps at SS, +130.8 ps at TT, +178.3 ps at FF, hold +11.9, +8.3 and +4.0 ps, in both modes (pass); flat (the ECO's own extraction, port references resolved after the parasitics): setup +4.4 ps, hold +11.9 ps at SS, hold +1.4 ps at FF (pass). Fourth ECO (3882121): setup +23.6 ps, hold +4.8 ps. Third ECO (c2257fa): setup -244.6 ps at SS on one endpoint. Second ECO (8728078): setup -230.3 ps, hold -10.8 ps at SS. Routed, before the ECOs: setup -30.2 ps, hold -66.9 ps at SS (813 input-port endpoints). Full sign-off of top-route-3 after its ECO: setup -26.3 ps, hold passes (61e61f7) | top-route-5 eco2, e9ebbd6 |
 | tile latency | fixed, at most 36 cycles | 33 cycles, equal in every instance | tile bench, top bench |
 | plane rate | 160 cycles a plane | 160 (`plane_cycles`, 16-plane workload) | top bench `workload` |
 | bit-exact results | reference model | every beat of every bench run | both benches |
@@ -69,7 +69,7 @@ with its commit. Placement and global-route figures use estimated wires.
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
 | static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the closing ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS (the same after the third and fourth ECO); own check with the tiles spread, on the closing ECO's database (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco3, c2257fa |
 | routing, DRC, LVS | clean | tile clean; top after the closing ECO: routing, drc (441 of 2,204 windows) and lvs pass; the fourth ECO left 3 M2 spacing markers at upright block edges, the third 4 M9.L.1 drc markers at the grid's widened strap ends; top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco2, e9ebbd6; top-route-3 |
-| flat timing | both levels met together | after the closing ECO (the ECO's own extraction): `func` setup +4.4 ps and hold -13.5 ps at SS (fail; stream input registers, against a port reference register that the check picks before the parasitics), `func` FF and `shift` at SS and FF pass; hold inside a tile +7.0 ps at FF; fourth ECO: hold -13.6 ps at SS; third ECO: setup -191.6 ps, hold -18.6 ps at SS | top-route-5 eco2, e9ebbd6 |
+| flat timing | both levels met together | after the closing ECO (the ECO's own extraction, port references resolved after the parasitics): `func` setup +4.4 ps and hold +11.9 ps at SS, hold +1.4 ps at FF, `shift` passes at SS and FF, hold inside a tile +7.0 ps at FF (pass); with the references picked before the parasitics, as the check did until this change, hold -13.5 ps at SS; third ECO: setup -191.6 ps at SS | top-route-5 eco2, e9ebbd6 |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
 the synthesized netlist with scan flops:
@@ -118,7 +118,8 @@ Closed:
   runs/prop_top/signoff.rst;
 - our own checks (doc/checks.rst), run on the final netlists of both
   levels: SLVT share, utilization, port-register clocks, flat timing in
-  both modes at both corners, the top's static drop with the tiles' current
+  both modes at both corners (with the port references resolved on the
+  top after its parasitics), the top's static drop with the tiles' current
   spread over their pins (`make check-ir-top`, standing in for sign-off's
   figure at the tiles), the top's scan shift simulation (37 of 37
   chains on the ECO netlist) and the scan chain check in CI. Each has
@@ -161,14 +162,14 @@ Open (signoff/pending lists each with its figure):
   (own probe; the tiles' views set no limit there);
 - hold buffers stay far above the 1,000 aimed at (2,873 named hold
   buffers after the closing ECO);
-- our own checks on the closing ECO's database that fail: flat timing
-  (hold -13.5 ps at SS on stream input registers, against a port
-  reference register that the check picks before reading the
-  parasitics, 70.7 ps ahead of the top's mean; the check is not yet
-  mended) and the port registers' clock arrivals (44.2 ps from the mean
-  at SS against 30 ps); the tiles' registers lie 37 to 54 ps after the
-  top's mean at SS, where the specification puts them on it; the scan
-  shift simulation passes all 37 chains;
+- our own check on the closing ECO's database that fails: the port
+  registers' clock arrivals (44.2 ps from the mean at SS against 30 ps);
+  the tiles' registers lie 37 to 54 ps after the top's mean at SS, where
+  the specification puts them on it; flat timing passes in both modes
+  at both corners, and the scan shift simulation passes all 37 chains;
+- the port budgets' reference register is still picked before the
+  parasitics in the top's ECO and in the tile's hand-off SDC (the top's
+  hand-off SDC and flat timing now pick it after them);
 - release 1.0 waits for the top's closure.
 
 ## Building and testing
