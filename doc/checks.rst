@@ -35,10 +35,10 @@ the missing file named. Logs go to ``build/checks`` (``CHECKS_BUILD``).
      - 30 ps from the mean arrival
      - final database and SPEF, SS and FF
    * - ``check-flat-timing``
-     - ``flat_timing.tcl``
+     - ``port_reference.tcl``, then ``flat_timing.tcl``
      - setup and hold slack of at least 0
-     - final netlists and SPEF of both levels, SS and FF, ``func`` and
-       ``shift``
+     - final netlists and SPEF of both levels, the tile's Liberty view,
+       SS and FF, ``func`` and ``shift``
    * - ``check-ir-top``
      - ``ir_top.tcl``
      - 1.6% static drop at the top, at its own cells and at the tiles
@@ -47,8 +47,9 @@ the missing file named. Logs go to ``build/checks`` (``CHECKS_BUILD``).
 
 ``make checks`` runs them all and ``make checks-fails`` runs the
 failure cases below. The final files are those that sign-off judges,
-the ECO variant of each level (``CHECKS_TILE_FINAL``,
-``CHECKS_TOP_FINAL``), and the floorplans come from the base variant.
+the ECO variant of the tile and the closing ECO's (eco2) of the top
+(``CHECKS_TILE_FINAL``, ``CHECKS_TOP_FINAL``), and the floorplans come
+from the base variant.
 
 SLVT share
 ----------
