@@ -328,8 +328,9 @@ Each row names the commit whose files made it.
        (twelve threads)
      - e9ebbd6
      - ECO written after round 1 (46 minutes), GDS; full sign-off run
-       (routing and electrical failed only on their stale pending rows,
-       since removed; open: ir, ``tool:`` rows)
+       (routing and electrical failed only on their stale pending rows),
+       and again with those rows removed: SIGNOFF OPEN, open only ir
+       (``tool:`` rows)
      - +4.4 (sign-off, SS)
      - 0
      - +4.0 (sign-off, FF; +11.9 at SS)

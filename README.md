@@ -15,7 +15,8 @@ and its final database came out byte for byte as the one its committed
 abstracts name, with the same sign-off figures as run tile-route-1
 (runs/signoff.csv).
 
-`prop_top` is not signed off, and only the drop analysis holds it back.
+`prop_top` is not signed off, and only the drop analysis holds it back:
+its full `signoff` run gives SIGNOFF OPEN with ir as the one open check.
 Its current design (run top-route-5: the RTL changed after freeze, the
 designed clock trunk with a tap per region, the edge bump columns; flow
 files of commit 924cf0c) came out of detailed routing with no violation
