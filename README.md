@@ -171,7 +171,11 @@ Open (signoff/pending lists each with its figure):
 - the port budgets' reference register is still picked before the
   parasitics in the top's ECO and in the tile's hand-off SDC (the top's
   hand-off SDC and flat timing now pick it after them);
-- release 1.0 waits for the top's closure.
+- release 1.0: the clean rebuild of both levels (`make -k signoff`
+  from a clean checkout with an empty build directory, commit 6e20a82,
+  top detailed route and ECOs on eight threads) was started after the
+  closing ECO's sign-off and had not finished at this commit; none of
+  its figures is in this README, and no release is tagged.
 
 ## Building and testing
 
