@@ -175,7 +175,11 @@ references first (``scripts/port_reference.tcl``): it reads the top's
 netlist with the tile's Liberty view for the corner, the top's SPEF, the
 SDC in the session's mode and the SPEF again, reports each clock's mean
 and reference register, and writes the SDC with the reference pins
-named, which the flat session reads instead of the top's SDC. On the
+named, which the flat session reads instead of the top's SDC. Under
+``sta`` the SDC's helper cannot tell the macros, so the 20 SRAM clock
+pins count in the mean there, unlike in sign-off (464.4 against 464.9 ps
+at SS on the closing ECO's database). The references that it reports
+are read back from the SDC that it wrote. On the
 same database the ``clk`` reference then lies at the mean (464.4 ps
 against 464.4 ps at SS, 289.6 against 289.6 ps at FF), and flat timing
 passes in both modes at both corners. The reference session fails on a

@@ -1,9 +1,11 @@
-# The top's SDC for flat timing, with the port budgets' reference registers resolved as sign-off resolves them: on
-# the top with the tile as its block view, after the top's parasitics. The SDC picks, when it is read, the register
-# nearest the mean clock arrival as the reference of every port budget. Read in the flat session itself, before the
-# parasitics and with the tiles' registers among the rest, it picked a register 70.7 ps ahead of the top's registers'
-# mean at SS (closing ECO of top-route-5), against which the stream inputs' hold missed by 13.5 ps while sign-off
-# passed them. This session writes the SDC with the reference pins named, which the flat session then reads.
+# The top's SDC for flat timing, with the port budgets' reference registers resolved on the top with the tile as its
+# block view, after the top's parasitics. The SDC picks, when it is read, the register nearest the mean clock arrival
+# as the reference of every port budget. Read in the flat session itself, before the parasitics and with the tiles'
+# registers among the rest, it picked a register 70.7 ps ahead of the top's registers' mean at SS (closing ECO of
+# top-route-5), against which the stream inputs' hold missed by 13.5 ps while sign-off passed them. This session
+# writes the SDC with the reference pins named, which the flat session then reads. Under sta the SDC's helper cannot
+# tell the macros, so the 20 SRAM clock pins count in its mean here, unlike in sign-off (464.4 against 464.9 ps at SS
+# on that database).
 set missing {}
 foreach variable {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_VIEW FLAT_SDC} {
   if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
@@ -45,26 +47,27 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 read_spef $::env(FLAT_TOP_SPEF)
 
+write_sdc -no_timestamp $::env(FLAT_RESOLVED_SDC)
+
+# REFERENCES AS WRITTEN
+set stream [open $::env(FLAT_RESOLVED_SDC)]
+set text [read $stream]
+close $stream
+set references {}
+foreach {line clock pin} [regexp -all -inline -line -- \
+    {-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+  dict set references $clock $pin
+}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set words [at_mean_arrival $name]
-  set index [lsearch -exact $words -reference_pin]
-  if {$index < 0} {
-    puts "port_reference: FAIL, clock $name has no reference register: $words"
+  if {![dict exists $references $name]} {
+    puts "port_reference: FAIL, the written SDC gives clock $name no reference pin"
     exit 1
   }
-  set pin [lindex $words [expr {$index + 1}]]
+  set pin [get_pins [dict get $references $name]]
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   puts [format "port_reference: %s, mean %.1f ps, reference %s at %.1f ps" $name [mean_clock_arrival $name] \
     [get_full_name $pin] [expr {($early + $late) / 2}]]
-}
-write_sdc -no_timestamp $::env(FLAT_RESOLVED_SDC)
-set stream [open $::env(FLAT_RESOLVED_SDC)]
-set text [read $stream]
-close $stream
-if {[regexp -all -- {-reference_pin} $text] == 0} {
-  puts "port_reference: FAIL, the written SDC names no reference pin"
-  exit 1
 }
 puts "port_reference: written $::env(FLAT_RESOLVED_SDC)"
