@@ -176,8 +176,9 @@ netlist with the tile's Liberty view for the corner, the top's SPEF, the
 SDC in the session's mode and the SPEF again, reports each clock's mean
 and reference register, and writes the SDC with the reference pins
 named, which the flat session reads instead of the top's SDC. Under
-``sta`` the SDC's helper cannot tell the macros, so the 20 SRAM clock
-pins count in the mean there, unlike in sign-off (464.4 against 464.9 ps
+``sta`` the SDC's helper cannot tell the macros, so the clock pins of
+the 20 SRAMs and of the 8 tiles' views count in the mean there, unlike
+in sign-off (464.4 against 464.9 ps
 at SS on the closing ECO's database). The references that it reports
 are read back from the SDC that it wrote. On the
 same database the ``clk`` reference then lies at the mean (464.4 ps

@@ -4,8 +4,8 @@
 # registers among the rest, it picked a register 70.7 ps ahead of the top's registers' mean at SS (closing ECO of
 # top-route-5), against which the stream inputs' hold missed by 13.5 ps while sign-off passed them. This session
 # writes the SDC with the reference pins named, which the flat session then reads. Under sta the SDC's helper cannot
-# tell the macros, so the 20 SRAM clock pins count in its mean here, unlike in sign-off (464.4 against 464.9 ps at SS
-# on that database).
+# tell the macros, so the clock pins of the 20 SRAMs and of the 8 tiles' views count in its mean here, unlike in
+# sign-off (464.4 against 464.9 ps at SS on that database).
 set missing {}
 foreach variable {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_VIEW FLAT_SDC} {
   if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
