@@ -174,8 +174,11 @@ Open (signoff/pending lists each with its figure):
 - release 1.0: the clean rebuild of both levels (`make -k signoff`
   from a clean checkout with an empty build directory, commit 6e20a82,
   top detailed route and ECOs on eight threads) was started after the
-  closing ECO's sign-off and had not finished at this commit; none of
-  its figures is in this README, and no release is tagged.
+  closing ECO's sign-off and had not finished at this commit. Its tile
+  part finished in 70 minutes, and the tile's final database and its
+  LEF and Liberty views came out byte for byte as those of the build
+  that this README describes (sha256); the top was in synthesis and
+  floorplan. No release is tagged.
 
 ## Building and testing
 
