@@ -144,7 +144,8 @@ tile-final: $(TILE)/final.done
 tile-eco: $(TILE)/eco.done
 tile-views: $(TILE)/views.done
 
-tile-signoff: $(TILE)/eco.done
+# Sign-off compares the committed abstracts with the views ([[rebuilt]]), so the views come first.
+tile-signoff: $(TILE)/views.done
 	signoff run signoff/prop_tile.toml -j 4 --out build/signoff/prop_tile_full
 
 # TILE REPORTS AND CHECKS
@@ -266,10 +267,15 @@ handoff: $(TILE)/views.done $(TOP)/views.done
 
 # SIGN-OFF
 # 'make -k signoff' rebuilds both levels from a clean checkout to GDS, ECOs included, and runs signoff and the
-# project's own scripts on them. It takes hours, so it runs outside CI.
+# project's own scripts on them. It takes hours, so it runs outside CI. The top's half runs in a make of its own,
+# because top.mk chooses between the tile's views and their stand-ins when it is read: in one make from a clean
+# checkout the top took the stand-ins, which carry no clock-tree path, and its tree stopped in cts_repair.tcl.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top top-image tile-slices tile-scan tile-scan-fails top-scan-shift top-scan-shift-fails \
-	tile-slices-moved-fails test-xcheck checks checks-fails
+signoff:
+	status=0; \
+	$(MAKE) -k signoff-tile tile-slices tile-scan tile-scan-fails tile-slices-moved-fails test-xcheck || status=1; \
+	$(MAKE) -k signoff-top top-image top-scan-shift top-scan-shift-fails checks checks-fails || status=1; \
+	exit $$status
 signoff-tile: tile-signoff
 signoff-top: handoff
 	signoff run signoff/prop_top.toml -j 4 --out build/signoff/prop_top_full

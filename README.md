@@ -172,13 +172,19 @@ Open (signoff/pending lists each with its figure):
   parasitics in the top's ECO and in the tile's hand-off SDC (the top's
   hand-off SDC and flat timing now pick it after them);
 - release 1.0: the clean rebuild of both levels (`make -k signoff`
-  from a clean checkout with an empty build directory, commit 6e20a82,
-  top detailed route and ECOs on eight threads) was started after the
-  closing ECO's sign-off and had not finished at this commit. Its tile
-  part finished in 70 minutes, and the tile's final database and its
-  LEF and Liberty views came out byte for byte as those of the build
-  that this README describes (sha256); the top was in synthesis and
-  floorplan. No release is tagged.
+  from a clean checkout with an empty build directory, top detailed
+  route and ECOs on eight threads) was started at commit 6e20a82 after
+  the closing ECO's sign-off. Its tile part finished in 70 minutes, and
+  the tile's final database and its LEF and Liberty views came out byte
+  for byte as those of the build that this README describes (sha256).
+  It then showed two faults of the Makefile, both mended in the commit
+  that records them: the tile's sign-off ran before the tile's views
+  existed, so its `rebuilt` item failed, and the top, read by the same
+  make before the tile's views existed, took their stand-ins and stopped
+  in its clock tree (`cts_repair.tcl` found no clock-tree path in the
+  stand-in Liberty). The rebuild was started again from that commit in
+  the same build directory and had not finished at this commit; no
+  release is tagged.
 
 ## Building and testing
 
