@@ -182,8 +182,10 @@ Open (signoff/pending lists each with its figure):
   existed, so its `rebuilt` item failed, and the top, read by the same
   make before the tile's views existed, took their stand-ins and stopped
   in its clock tree (`cts_repair.tcl` found no clock-tree path in the
-  stand-in Liberty). The rebuild was started again from that commit in
-  the same build directory and had not finished at this commit; no
+  stand-in Liberty). The rebuild was started again from that commit
+  (76f6d6b) in the same build directory: the tile's full sign-off gave
+  SIGNOFF PASS with its `rebuilt` item passing, and the top was being
+  rebuilt on the tile's real views when this commit was made. No
   release is tagged.
 
 ## Building and testing
