@@ -2,9 +2,10 @@ Project checks
 ==============
 
 The sign-off command judges function, timing and layout at each level,
-but four targets of the specification are not measured by it: the SLVT
+but five targets of the specification are not measured by it: the SLVT
 share, the utilization, the clock arrival at the port registers against
-the specification's own figure, and timing across the hierarchy. We
+the specification's own figure, timing across the hierarchy, and the slew
+that the top brings to the first cells inside each tile. We
 check each of them with a short OpenROAD or OpenSTA script under
 ``scripts/``. Every script prints its figures (``FIGURE name value``
 lines), then a PASS or FAIL line, and exits non-zero on FAIL. A missing
@@ -39,6 +40,10 @@ the missing file named. Logs go to ``build/checks`` (``CHECKS_BUILD``).
      - setup and hold slack of at least 0
      - final netlists and SPEF of both levels, the tile's Liberty view,
        SS and FF, ``func`` and ``shift``
+   * - ``check-flat-slew``
+     - ``flat_slew.tcl``
+     - the kit's 320 ps at every pin of the flat top
+     - final netlists and SPEF of both levels, SS, ``func``
    * - ``check-ir-top``
      - ``ir_top.tcl``
      - 1.6% static drop at the top, at its own cells and at the tiles
@@ -187,6 +192,33 @@ passes in both modes at both corners. The reference session fails on a
 missing input, and ``check-flat-timing-fails`` runs it without the
 tile's view.
 
+Flat slew
+---------
+
+Sign-off's slew check at the top ends at the tile's pins, and the
+tile's Liberty views give those pins no slew limit, so nothing there
+holds the top's wires into a tile to any figure. The tile's own sign-off
+drives each input from a BUFx4 (its SDC), so the cells behind the
+tile's inputs are judged there with a strong driver beside the pin, not
+with the top's wires. The slew that reaches those first cells is
+therefore judged by this check, against the kit's limit
+(``max_transition`` of 320 ps in every cell's Liberty).
+
+``flat_slew.tcl`` loads the flat top as flat timing does (both final
+netlists, the top's SPEF and the tile's once for each instance, the
+top's SDC in ``func``), at SS, where slews are longest. It lists every
+leaf pin that a tile input pin reaches with no cell between, with its
+slew, in ``build/checks/flat_slew/first_cells.tsv``, and counts the pins
+of the whole flat design that are over their Liberty limit
+(``report_check_types -max_slew -violators`` goes to ``max_slew.rpt``
+beside it). It fails on a first-cell pin over 320 ps and on any pin over
+its limit. ``check-flat-slew-fails`` runs it with every resistance and
+capacitance of the top's SPEF three times its value.
+
+The check reads the flow's extraction, not sign-off's, and judges one
+corner and one mode. It does not judge capacitance or fanout, which the
+levels' sign-off runs judge at each level's own pins.
+
 Static drop with the tiles spread
 ---------------------------------
 
@@ -264,6 +296,10 @@ and looks for the expected FAIL line.
      - tile SPEF with every resistance and capacitance five times its
        value (``tests/cases/spef_scale.py``)
      - negative setup slack in ``func`` at SS
+   * - ``check-flat-slew-fails``
+     - top SPEF with every resistance and capacitance three times its
+       value (``tests/cases/spef_scale.py``)
+     - first-cell pins over 320 ps
    * - ``check-ir-top-fails``
      - every power three times its value (``IR_SCALE=3``)
      - drop over 1.6% at the tiles on VDD
@@ -344,10 +380,16 @@ with the reference session), the top's checks give:
 - the top's scan shift passes all 37 chains;
 - the flat-timing failure cases fail as expected (setup -940.2 ps with
   the tile's SPEF scaled; the reference session without the tile's
-  view).
+  view);
+- flat slew, run later on the same database (``make check-flat-slew``,
+  build/checks), fails: 762 of the 6,024 first-cell pins behind the
+  3,024 tile input pins are over 320 ps, behind 762 tile pins, worst
+  738.2 ps at ``u_tile1/hold2335/A`` behind ``u_tile1/in_yst[137]``; they
+  are the flat design's only pins over their limit. With the top's SPEF
+  tripled it fails on 1,844 first-cell pins (5,419.7 ps at the same pin).
 
-The failing figure is listed in signoff/pending
-(``clock_latency_ports``). The drop check ran on the final top of
+The failing figures are listed in signoff/pending
+(``clock_latency_ports``, ``tile_input_slew``). The drop check ran on the final top of
 top-route-3, on the third ECO's database and on the closing ECO's
 database of top-route-5, each with the power report of its full
 sign-off run.

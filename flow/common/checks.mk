@@ -28,9 +28,10 @@ CHECKS_CORNERS := slow fast
 .PHONY: checks checks-fails check-slvt check-slvt-tile check-slvt-top check-slvt-fails \
 	check-utilization check-utilization-tile check-utilization-top check-utilization-fails \
 	check-port-clocks check-port-clocks-tile check-port-clocks-top check-port-clocks-fails \
-	check-flat-timing check-flat-timing-fails check-ir-top check-ir-top-fails
-checks: check-slvt check-utilization check-port-clocks check-flat-timing check-ir-top
-checks-fails: check-slvt-fails check-utilization-fails check-port-clocks-fails check-flat-timing-fails check-ir-top-fails
+	check-flat-timing check-flat-timing-fails check-flat-slew check-flat-slew-fails check-ir-top check-ir-top-fails
+checks: check-slvt check-utilization check-port-clocks check-flat-timing check-flat-slew check-ir-top
+checks-fails: check-slvt-fails check-utilization-fails check-port-clocks-fails check-flat-timing-fails \
+	check-flat-slew-fails check-ir-top-fails
 
 # SLVT SHARE
 check-slvt: check-slvt-tile check-slvt-top
@@ -137,6 +138,24 @@ check-flat-timing-fails:
 	  FLAT_RESOLVED_SDC=$(CHECKS_BUILD)/no_tile_view.sdc $(CHECKS_STA) scripts/port_reference.tcl \
 	  | tee $(CHECKS_BUILD)/port_reference_missing.log
 	grep -q "^port_reference: FAIL, missing input: FLAT_TILE_VIEW" $(CHECKS_BUILD)/port_reference_missing.log
+
+# FLAT SLEW
+# The slew at the tiles' first cells, which neither level's sign-off judges, in the flat top at SS (scripts/flat_slew.tcl).
+flat_slew = ( $(call flat_inputs,func-slow) FLAT_TILE_NETLIST=$(CHECKS_TILE_FINAL)/6_final.v \
+	FLAT_TILE_SPEF=$(CHECKS_FLAT_TILE_SPEF) FLAT_SDC=flow/prop_top/prop_top.sdc FLAT_REPORT_DIR=$(2) \
+	$(if $(1),FLAT_TOP_SPEF=$(1)) $(CHECKS_STA) scripts/flat_slew.tcl )
+
+check-flat-slew:
+	mkdir -p $(CHECKS_BUILD)
+	$(call flat_slew,,$(CHECKS_BUILD)/flat_slew) | tee $(CHECKS_BUILD)/flat_slew.log
+
+# The check must fail with every resistance and capacitance in the top's SPEF three times its value.
+check-flat-slew-fails:
+	mkdir -p $(CHECKS_BUILD)
+	python3 tests/cases/spef_scale.py $(CHECKS_TOP_FINAL)/6_final.spef $(CHECKS_BUILD)/top_scaled.spef 3
+	! $(call flat_slew,$(CHECKS_BUILD)/top_scaled.spef,$(CHECKS_BUILD)/flat_slew_scaled) \
+	  | tee $(CHECKS_BUILD)/flat_slew_scaled.log
+	grep -q "^flat_slew: FAIL, slow: [0-9]* first-cell pins over 320.0 ps" $(CHECKS_BUILD)/flat_slew_scaled.log
 
 # ABSTRACT ACCURACY
 # The top with the tile's committed Liberty views against the flat top, both on the top's sign-off parasitics, in

@@ -70,6 +70,7 @@ with its commit. Placement and global-route figures use estimated wires.
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
 | static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the closing ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS (the same after the third and fourth ECO); own check with the tiles spread, on the closing ECO's database (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco3, c2257fa |
 | routing, DRC, LVS | clean | tile clean; top after the closing ECO: routing, drc (441 of 2,204 windows) and lvs pass; the fourth ECO left 3 M2 spacing markers at upright block edges, the third 4 M9.L.1 drc markers at the grid's widened strap ends; top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco2, e9ebbd6; top-route-3 |
+| slew at the tiles' first cells | the kit's 320 ps (no check of sign-off's reaches them) | 762 pins over 320 ps at SS, worst 738.2 ps behind `u_tile1/in_yst[137]` (fail; own check `check-flat-slew`) | top-route-5 eco2, e9ebbd6 |
 | flat timing | both levels met together | after the closing ECO (the ECO's own extraction, port references resolved after the parasitics): `func` setup +4.4 ps and hold +11.9 ps at SS, hold +1.4 ps at FF, `shift` passes at SS and FF, hold inside a tile +7.0 ps at FF (pass); with the references picked before the parasitics, as the check did until this change, hold -13.5 ps at SS; third ECO: setup -191.6 ps at SS | top-route-5 eco2, e9ebbd6 |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
@@ -122,7 +123,8 @@ Closed:
   both modes at both corners (with the port references resolved on the
   top after its parasitics), the top's static drop with the tiles' current
   spread over their pins (`make check-ir-top`, standing in for sign-off's
-  figure at the tiles), the top's scan shift simulation (37 of 37
+  figure at the tiles), the slew at the tiles' first cells in the flat
+  top (`make check-flat-slew`, which fails), the top's scan shift simulation (37 of 37
   chains on the ECO netlist) and the scan chain check in CI. Each has
   been seen to fail on a bad input, flat timing on the real top;
 - the hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
@@ -158,9 +160,14 @@ Open (signoff/pending lists each with its figure):
   tiles spread passes on the closing ECO's database (0.68% and 0.62% at
   the tiles, 1.09% and 1.24% over the top's cells; 1.07% and 1.01%
   through the hierarchy against 2%);
-- the slew at the tiles' input pins, which no check judges: 765 of
-  3,024 over 320 ps at SS on the fourth ECO's database, worst 737.8 ps
-  (own probe; the tiles' views set no limit there);
+- the slew at the tiles' first cells, which neither level's sign-off
+  judges (the tiles' views set no limit at their pins): our own check
+  `make check-flat-slew` fails on the closing ECO's database, with 762
+  first-cell pins over the kit's 320 ps at SS, worst 738.2 ps behind
+  `u_tile1/in_yst[137]`. A repair with a design-wide 320 ps limit was
+  judged on placement and global-route estimates only (783 buffers,
+  22 tile pins still over 320 ps at global route; signoff/pending,
+  `tile_input_slew`); it is not routed;
 - hold buffers stay far above the 1,000 aimed at (2,873 named hold
   buffers after the closing ECO);
 - our own check on the closing ECO's database that fails: the port
