@@ -4,12 +4,22 @@
 # (ps) and ECO_SLEW_MARGIN (percent) leave room for the reroute, which the repair cannot see. Each round ends in
 # extraction and timing, and another repair round follows while failures remain, up to ECO_ROUNDS (default 1).
 # ECO_GRID_TCL may name edits of the power grid, made in round 0 too. ECO_REPAIR_TCL may name a script of the
-# block's own repairs, sourced in each repair round ahead of the flow's.
+# block's own repairs, sourced in each repair round ahead of the flow's. ECO_SDC names one or more SDC files, read in
+# order. With ECO_SDC_AFTER_PARASITICS = 1 they are read after the parasitics, so that the SDC picks its port reference
+# on the extracted clock tree, as sign-off and the top's views do; the parasitics are then read again, since a load
+# that the SDC sets after them is timed wrongly until they are. With ECO_MARKERS = 1 the markers of the last detailed
+# route (ECO_DRC_REPORT before the first round, the round's own report after it) count among the failures, so that
+# markers alone start a round and keep the rounds going.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+set sdc_after_parasitics [expr {[info exists ::env(ECO_SDC_AFTER_PARASITICS)] && $::env(ECO_SDC_AFTER_PARASITICS)}]
+if {!$sdc_after_parasitics} {
+  foreach sdc $::env(ECO_SDC) {
+    read_sdc $sdc
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 # PARASITICS
 # Read with extraction alone, a net that the repair makes has no parasitics until the next extraction, so the repair
@@ -26,17 +36,43 @@ proc eco_read_parasitics {slow fast} {
   read_spef -corner fast $fast
 }
 eco_read_parasitics $::env(ECO_PARASITICS)/SS.spef $::env(ECO_PARASITICS)/FF.spef
+if {$sdc_after_parasitics} {
+  foreach sdc $::env(ECO_SDC) {
+    read_sdc $sdc
+  }
+  eco_read_parasitics {*}$::eco_spef
+}
 
 # WHAT FAILS
 # ECO_HOLD_MARGIN (ps, default 0) asks for hold slack beyond sign-off's.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-proc eco_failures {hold_margin} {
+set ::eco_markers [expr {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS)}]
+# The markers in a detailed route report; a report that cannot be read fails the stage.
+proc eco_marker_count {report} {
+  if {![file readable $report]} {
+    error "eco: no detailed route report at $report"
+  }
+  set stream [open $report]
+  set markers 0
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $stream
+  return $markers
+}
+proc eco_failures {hold_margin {report ""}} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  return [list \
+  set failures [list \
     setup [sta::endpoint_violation_count max] \
     hold [expr {$hold < $hold_margin ? max(1, [sta::endpoint_violation_count min]) : 0}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
+  if {$::eco_markers} {
+    lappend failures markers [expr {$report eq "" ? 0 : [eco_marker_count $report]}]
+  }
+  return $failures
 }
 proc eco_count {failures} {
   set total 0
@@ -50,7 +86,8 @@ proc eco_summary {when failures} {
     [join [lmap {kind count} $failures { list $kind $count }] {, }] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-set failures [eco_failures $hold_margin]
+set failures [eco_failures $hold_margin \
+  [expr {[info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : ""}]]
 eco_summary before $failures
 set clock_edits [expr {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""}]
 set grid_edits [expr {[info exists ::env(ECO_GRID_TCL)] && $::env(ECO_GRID_TCL) ne ""}]
@@ -109,6 +146,7 @@ proc eco_hold_leftovers {hold_margin setup_room prefix} {
   set misses [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
     -endpoint_path_count 1] { list [$path_end pin] [sta::time_sta_ui [$path_end slack]] }]
   set mended 0
+  set serial 0
   foreach miss $misses {
     lassign $miss pin hold
     set cells [get_cells -quiet -of_objects $pin]
@@ -125,7 +163,13 @@ proc eco_hold_leftovers {hold_margin setup_room prefix} {
     set inst [sta::sta_to_db_inst [lindex $cells 0]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
-    set name ${prefix}_[incr mended]
+    # A name that an earlier ECO stage gave is skipped: the fourth top ECO's database holds eco_hold_r1_1 to
+    # eco_hold_r1_10 and eco_hold_r2_3.
+    set name ${prefix}_[incr serial]
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name ${prefix}_[incr serial]
+    }
+    incr mended
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set load_net [odb::dbNet_create $block ${name}_net]
     $iterm disconnect
@@ -280,7 +324,7 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
   write_spef $extracted
   eco_read_parasitics $extracted $extracted
   set previous [eco_count $failures]
-  set failures [eco_failures $hold_margin]
+  set failures [eco_failures $hold_margin $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
   eco_summary "round $round, extracted" $failures
   utl::info FLW 914 "eco: round $round took [expr {[clock seconds] - $start}] s"
 

@@ -140,6 +140,7 @@ proc ::detours::insert {block limit prefix} {
     lappend found [list $net $driver $load $points $route $straight $slew]
   }
   set count 0
+  set serial 0
   foreach item $found {
     lassign $item net driver load points route straight slew
     # Half-way, or the nearest point to it along the route that lies outside every block, in 0.5 um steps.
@@ -161,7 +162,12 @@ proc ::detours::insert {block limit prefix} {
     if {![string match "BUF*" [$master getName]]} {
       set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
     }
-    set name ${prefix}_[incr count]
+    # A name that an earlier ECO stage gave is skipped: the closing ECO's database holds detour_r1_1 to detour_r1_11.
+    set name ${prefix}_[incr serial]
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name ${prefix}_[incr serial]
+    }
+    incr count
     set repeater [odb::dbInst_create $block $master $name]
     set far [odb::dbNet_create $block ${name}_net]
     $load disconnect

@@ -63,11 +63,12 @@ proc ::edge_cuts::reroute_marked {block report} {
       incr markers
     }
     if {![string match "srcs:*" [string trim $line]]} continue
-    foreach source [lrange [string trim $line] 1 end] {
-      if {![string match "net:*" $source]} continue
-      set net [$block findNet [string range $source 4 end]]
+    # The line is split on white space, not read as a Tcl list, which would drop the backslashes of an escaped bus
+    # name (net:tile_mdl\[334\]); the database holds the name with them.
+    foreach {source name} [regexp -all -inline {(?:^|\s)net:(\S+)} $line] {
+      set net [$block findNet $name]
       if {$net eq "NULL"} {
-        error "edge_cuts: $report names net [string range $source 4 end], which the database does not hold"
+        error "edge_cuts: $report names net $name, which the database does not hold"
       }
       if {[$net getSigType] in {SIGNAL CLOCK}} {
         dict set named [$net getName] $net

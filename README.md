@@ -167,7 +167,9 @@ Open (signoff/pending lists each with its figure):
   `u_tile1/in_yst[137]`. A repair with a design-wide 320 ps limit was
   judged on placement and global-route estimates only (783 buffers,
   22 tile pins still over 320 ps at global route; signoff/pending,
-  `tile_input_slew`); it is not routed;
+  `tile_input_slew`). It is written as a third ECO stage
+  (`make top-eco3`, runs/prop_top/closure.rst, Third ECO), which has
+  not run;
 - hold buffers stay far above the 1,000 aimed at (2,873 named hold
   buffers after the closing ECO);
 - our own check on the closing ECO's database that fails: the port
@@ -175,9 +177,14 @@ Open (signoff/pending lists each with its figure):
   the tiles' registers lie 37 to 54 ps after the top's mean at SS, where
   the specification puts them on it; flat timing passes in both modes
   at both corners, and the scan shift simulation passes all 37 chains;
-- the port budgets' reference register is still picked before the
-  parasitics in the top's ECO and in the tile's hand-off SDC (the top's
-  hand-off SDC and flat timing now pick it after them);
+- the port budgets' reference register was picked before the
+  parasitics in the top's fourth and closing ECOs and is still picked
+  so in the tile's hand-off SDC (the top's hand-off SDC and flat timing
+  pick it after them, and so does the third ECO stage, not yet run);
+- the three faults that a code review found in the closing ECO's
+  scripts are mended in the scripts (`make test-edge-cuts` covers the
+  marker report's escaped names); the fourth and closing ECO databases
+  were not rebuilt with them;
 - release 1.0: the clean rebuild of both levels (`make -k signoff`
   from a clean checkout with an empty build directory, top detailed
   route and ECOs on eight threads) was started at commit 6e20a82 after
@@ -215,7 +222,11 @@ early sign-off of both levels. Flow stages rerun only when the content of
 their inputs changes.
 
 Flow targets run by level and stage (`make tile-eco`, `make tile-views`,
-`make top-route`, `make top-eco`, `make top-eco2`, `make top-views`; see the Makefile).
+`make top-route`, `make top-eco`, `make top-eco2`, `make top-eco3`,
+`make top-views`; see the Makefile). The signed-off top is the closing
+ECO's (`top-eco2`); `top-eco3` is written and has not run.
+`make test-edge-cuts` reads two marker reports from tests/cases/ with
+the closing ECO's script on its database.
 `make handoff` collects the hand-off views of both levels (GDS, abstract
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in build/handoff,
 and `make -k signoff` rebuilds every level from a clean checkout and runs
