@@ -1084,6 +1084,19 @@ ECO, on its database and with sign-off's parasitics of it:
   nearest point outside any block. The tiles' input pins carry no slew
   limit in their views and are left out.
 
+The tiles' input pins take the top's wires straight to the tile's first
+cells, whose Liberty limit is 320 ps, but the tile's views give the pins
+no limit, so neither the flow's repair nor sign-off's slew check at the
+top sees them. On the closing ECO's database of run top-route-5, 762 of
+those first-cell pins lie over 320 ps (up to 738.2 ps), mostly
+``in_yst`` bits that one register drives into several tiles along the
+tile column. A third ECO on the closing ECO's database reads a 320 ps
+limit on the whole design with the top's SDC, which gives the tile pins
+the limit of the cells behind them and changes no other pin's, and
+repairs to it with no slew margin, since the ECO's usual 15% would cost
+more buffers than the top's cell limit leaves (1,259 against about 1,000
+free). Flat slew at the tiles' first cells is an own check.
+
 Budgets
 ~~~~~~~
 
