@@ -1090,10 +1090,13 @@ no limit, so neither the flow's repair nor sign-off's slew check at the
 top sees them. On the closing ECO's database of run top-route-5, 762 of
 those first-cell pins lie over 320 ps (up to 738.2 ps), mostly
 ``in_yst`` bits that one register drives into several tiles along the
-tile column. A third ECO on the closing ECO's database reads a 320 ps
-limit on the whole design with the top's SDC, which gives the tile pins
-the limit of the cells behind them and changes no other pin's, and
-repairs to it with no slew margin, since the ECO's usual 15% would cost
+tile column. A third ECO on the closing ECO's database reads a limit of
+315 ps on the whole design with the top's SDC. It becomes the limit of
+every pin whose Liberty gives none (the tiles' pins, the SRAMs' inputs
+and the top's output ports), and 5 ps under the first cells' 320 ps it
+leaves room for the tile's own wire from a pin to its cells. Only tile
+input pins are over it on the closing ECO's database. The ECO repairs
+to it with no slew margin, since the ECO's usual 15% would cost
 more buffers than the top's cell limit leaves (1,259 against about 1,000
 free). Flat slew at the tiles' first cells is an own check.
 

@@ -96,6 +96,12 @@ if {![eco_count $failures] && !$clock_edits && !$grid_edits} {
   utl::info FLW 911 "eco: nothing to repair, the routed database is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  # A later stage reads this stage's route report, which then is the one the database came with.
+  if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
+    file copy -force $::env(ECO_DRC_REPORT) $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  } else {
+    close [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt w]
+  }
   exit
 }
 
@@ -163,8 +169,8 @@ proc eco_hold_leftovers {hold_margin setup_room prefix} {
     set inst [sta::sta_to_db_inst [lindex $cells 0]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
-    # A name that an earlier ECO stage gave is skipped: the fourth top ECO's database holds eco_hold_r1_1 to
-    # eco_hold_r1_10 and eco_hold_r2_3.
+    # A name that an earlier ECO stage gave is skipped: the closing ECO's database holds eco_hold_r1_1 to
+    # eco_hold_r1_10, eco_hold_r2_1 to eco_hold_r2_3 and eco_hold_r3_1 from the fourth ECO.
     set name ${prefix}_[incr serial]
     while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
       set name ${prefix}_[incr serial]

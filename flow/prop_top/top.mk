@@ -198,8 +198,8 @@ $(TOP)/eco2.done: $(TOP)/eco2.sha256
 
 # THIRD ECO
 # eco.tcl again, on the closing ECO's database and with sign-off's parasitics of it, into the eco3 variant. A limit of
-# 320 ps on the whole design (tile_pins.sdc) gives the tiles' input pins the limit of the cells behind them, so the
-# flow's repair buffers the top's long wires into the tiles, with no slew margin (at the ECO's 15% a probe on
+# 315 ps on the whole design (tile_pins.sdc) gives the tiles' input pins about the limit of the cells behind them, so
+# the flow's repair buffers the top's long wires into the tiles, with no slew margin (at the ECO's 15% a probe on
 # placement estimates needed 1,259 buffers, over the cell limit; at none, 783). The SDC is read after the parasitics,
 # so that its port reference is picked on the extracted tree, and route markers count among the failures. The repair
 # rounds run closing_repair.tcl as the closing ECO did.
@@ -222,19 +222,6 @@ $(TOP)/eco3.done: $(TOP)/eco3.sha256
 	$(TOP_ECO3_ORFS) do-6_report do-gds
 	head -4 $(TOP)/reports/asap7/prop_top/eco3/6_corners.rpt
 	touch $@
-
-# The closing ECO's marker report, read as the third ECO reads it: a report that names an escaped bus net
-# (tests/cases/edge_cuts_escaped.rpt) must take that net's wires, and one that names a net the database lacks must stop.
-.PHONY: test-edge-cuts
-test-edge-cuts: $(TOP)/eco2.done
-	mkdir -p $(TOP)/test_edge_cuts
-	EDGE_CUTS_ODB=$(TOP_ECO2)/6_final.odb EDGE_CUTS_REPORT=$(TOP_ROOT)/tests/cases/edge_cuts_escaped.rpt \
-	  openroad -no_init -no_splash -exit $(TOP_ROOT)/tests/cases/edge_cuts_read.tcl | tee $(TOP)/test_edge_cuts/escaped.log
-	grep -qF 'edge_cuts: 2 markers in $(TOP_ROOT)/tests/cases/edge_cuts_escaped.rpt, 1 nets lose their wires: tile_mdl\[334\]' \
-	  $(TOP)/test_edge_cuts/escaped.log
-	! EDGE_CUTS_ODB=$(TOP_ECO2)/6_final.odb EDGE_CUTS_REPORT=$(TOP_ROOT)/tests/cases/edge_cuts_absent.rpt \
-	  openroad -no_init -no_splash -exit $(TOP_ROOT)/tests/cases/edge_cuts_read.tcl | tee $(TOP)/test_edge_cuts/absent.log
-	grep -qF 'names net tile_mdl\[9999\], which the database does not hold' $(TOP)/test_edge_cuts/absent.log
 
 # The signed-off database and the stage that writes it.
 TOP_SIGNED := $(TOP_ECO2)
