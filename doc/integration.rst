@@ -709,8 +709,9 @@ modes at both corners.
        The own check gives 0.62% at the tiles and 1.24% over the top's
        cells and SRAMs.
    * - ``sdc_reference``
-     - the top's ECO and the tile's hand-off SDC pick the port budgets'
-       reference register before any parasitics; the top's hand-off SDC
+     - the top's fourth and closing ECOs and the tile's hand-off SDC
+       picked the port budgets' reference register before any
+       parasitics; the top's hand-off SDC
        and flat timing now pick it after them (before, the top's named a
        register 19.9 ps after the mean at SS)
    * - ``clock_latency_ports``
@@ -725,14 +726,16 @@ modes at both corners.
    * - ``top_eco_rounds``
      - a round of the top's ECO takes 36 to 57 minutes on twelve threads
        (3 h 9 min for the fourth ECO, 46 min for the closing ECO),
-       nearly all of it detailed routing; markers alone start no round.
+       nearly all of it detailed routing.
    * - ``top_route_5``
      - the current RTL and clock scripts are routed and through the
        fourth and the closing ECO, with a full sign-off run that leaves
        only the drop rows open.
    * - ``tile_input_slew``
-     - 765 of the 3,024 tile input pins see more than 320 ps of slew at
-       SS, worst 737.8 ps (``u_tile1/in_yst[137]``), on the fourth ECO's
-       database (own probe). The tile's views set no slew limit at its
-       pins and its own sign-off drove them from a BUFx4, so no check
-       judges the slew at the tile's first cells.
+     - 762 first-cell pins behind the tiles' inputs are over the kit's
+       320 ps at SS, worst 738.2 ps (``u_tile1/hold2335/A`` behind
+       ``u_tile1/in_yst[137]``), on the closing ECO's database (own check
+       ``check-flat-slew``). The tile's views set no slew limit at its
+       pins and its own sign-off drove them from a BUFx4, so neither
+       level's sign-off judges them. A flat top, as a chip's sign-off may
+       read it, shows them as slew violations.
