@@ -1090,7 +1090,7 @@ no limit, so neither the flow's repair nor sign-off's slew check at the
 top sees them. On the closing ECO's database of run top-route-5, 762 of
 those first-cell pins lie over 320 ps (up to 738.2 ps), mostly
 ``in_yst`` bits that one register drives into several tiles along the
-tile column. A third ECO on the closing ECO's database reads a limit of
+tile column. A tile-pin ECO on the closing ECO's database reads a limit of
 315 ps on the whole design with the top's SDC. It becomes the limit of
 every pin whose Liberty gives none (the tiles' pins, the SRAMs' inputs
 and the top's output ports), and 5 ps under the first cells' 320 ps it

@@ -196,7 +196,7 @@ $(TOP)/eco2.done: $(TOP)/eco2.sha256
 	head -4 $(TOP)/reports/asap7/prop_top/eco2/6_corners.rpt
 	touch $@
 
-# THIRD ECO
+# TILE-PIN ECO
 # eco.tcl again, on the closing ECO's database and with sign-off's parasitics of it, into the eco3 variant. A limit of
 # 315 ps on the whole design (tile_pins.sdc) gives the tiles' input pins about the limit of the cells behind them, so
 # the flow's repair buffers the top's long wires into the tiles, with no slew margin (at the ECO's 15% a probe on

@@ -167,8 +167,8 @@ Open (signoff/pending lists each with its figure):
   `u_tile1/in_yst[137]`. A repair with a design-wide 320 ps limit was
   judged on placement and global-route estimates (783 buffers,
   22 tile pins still over 320 ps at global route; signoff/pending,
-  `tile_input_slew`). It is written as a third ECO stage at 315 ps
-  (`make top-eco3`, runs/prop_top/closure.rst, Third ECO);
+  `tile_input_slew`). It is written as a tile-pin ECO stage at 315 ps
+  (`make top-eco3`, runs/prop_top/closure.rst, Tile-pin ECO);
 - hold buffers stay far above the 1,000 aimed at (2,873 named hold
   buffers after the closing ECO);
 - our own check on the closing ECO's database that fails: the port
@@ -179,7 +179,7 @@ Open (signoff/pending lists each with its figure):
 - the port budgets' reference register was picked before the
   parasitics in the top's fourth and closing ECOs and is still picked
   so in the tile's hand-off SDC (the top's hand-off SDC and flat timing
-  pick it after them, and so does the third ECO stage, not yet run);
+  pick it after them, and so does the tile-pin ECO stage);
 - the three faults that a code review found in the closing ECO's
   scripts are mended in the scripts; the fourth and closing ECO
   databases were not rebuilt with them;
