@@ -388,6 +388,16 @@ with the reference session), the top's checks give:
   are the flat design's only pins over their limit. With the top's SPEF
   tripled it fails on 1,844 first-cell pins (5,419.7 ps at the same pin).
 
+On the tile-pin ECO's database (run top-route-5 tile-pin ECO, build
+directory build/checks_eco3, with ``CHECKS_TOP_FINAL`` pointed at it),
+SLVT share (11.2%), utilization (50.7% final) and flat timing in both
+modes at both corners pass (``func`` SS setup +40.9 ps, hold +6.5 ps; FF
+hold +1.8 ps; hold inside a tile +7.0 ps at FF). The port-register
+clocks fail (43.4 ps at SS, 41.3 ps at FF), and so does flat slew, with
+2 first-cell pins over 320 ps (365.2 ps at ``u_tile1/hold3476/A``) and
+one standard cell pin (``place26036/A``, 324.4 ps). The top's scan shift
+passes all 37 chains on its netlist.
+
 The failing figures are listed in signoff/pending
 (``clock_latency_ports``, ``tile_input_slew``). The drop check ran on the final top of
 top-route-3, on the third ECO's database and on the closing ECO's

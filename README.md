@@ -70,7 +70,7 @@ with its commit. Placement and global-route figures use estimated wires.
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
 | static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the closing ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS (the same after the third and fourth ECO); own check with the tiles spread, on the closing ECO's database (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco3, c2257fa |
 | routing, DRC, LVS | clean | tile clean; top after the closing ECO: routing, drc (441 of 2,204 windows) and lvs pass; the fourth ECO left 3 M2 spacing markers at upright block edges, the third 4 M9.L.1 drc markers at the grid's widened strap ends; top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco2, e9ebbd6; top-route-3 |
-| slew at the tiles' first cells | the kit's 320 ps (no check of sign-off's reaches them) | 762 pins over 320 ps at SS, worst 738.2 ps behind `u_tile1/in_yst[137]` (fail; own check `check-flat-slew`) | top-route-5 eco2, e9ebbd6 |
+| slew at the tiles' first cells | the kit's 320 ps (no check of sign-off's reaches them) | 762 pins over 320 ps at SS, worst 738.2 ps behind `u_tile1/in_yst[137]` (fail; own check `check-flat-slew`); after the tile-pin ECO 2 pins, worst 365.2 ps (fail), with one standard cell pin at 324.4 ps that fails sign-off | top-route-5 eco2, e9ebbd6; top-route-5 tile-pin ECO, fff5d8a |
 | flat timing | both levels met together | after the closing ECO (the ECO's own extraction, port references resolved after the parasitics): `func` setup +4.4 ps and hold +11.9 ps at SS, hold +1.4 ps at FF, `shift` passes at SS and FF, hold inside a tile +7.0 ps at FF (pass); with the references picked before the parasitics, as the check did until this change, hold -13.5 ps at SS; third ECO: setup -191.6 ps at SS | top-route-5 eco2, e9ebbd6 |
 
 Areas of the top at its floorplan (run top-route-2, commit 1b3f144), from
@@ -164,11 +164,14 @@ Open (signoff/pending lists each with its figure):
   judges (the tiles' views set no limit at their pins): our own check
   `make check-flat-slew` fails on the closing ECO's database, with 762
   first-cell pins over the kit's 320 ps at SS, worst 738.2 ps behind
-  `u_tile1/in_yst[137]`. A repair with a design-wide 320 ps limit was
-  judged on placement and global-route estimates (783 buffers,
-  22 tile pins still over 320 ps at global route; signoff/pending,
-  `tile_input_slew`). It is written as a tile-pin ECO stage at 315 ps
-  (`make top-eco3`, runs/prop_top/closure.rst, Tile-pin ECO);
+  `u_tile1/in_yst[137]`. The tile-pin ECO (`make top-eco3`, a
+  design-wide limit of 315 ps on the closing ECO's database, three
+  rounds; runs/prop_top/closure.rst, Tile-pin ECO) takes that to 2 pins
+  (worst 365.2 ps) with 901 buffers, setup at SS to +43.4 ps and the
+  top to 35,947 cells, 53 under the limit. Its sign-off fails one
+  standard cell pin at 324.4 ps (`place26036/A`), which its last
+  reroute left, so its database is not the signed-off one; a further
+  round is the fix;
 - hold buffers stay far above the 1,000 aimed at (2,873 named hold
   buffers after the closing ECO);
 - our own check on the closing ECO's database that fails: the port
