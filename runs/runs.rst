@@ -339,4 +339,21 @@ Each row names the commit whose files made it.
        windows); lvs passes; no slew or capacitance miss
      - 4,912 (sign-off); 34,983 cells (own count)
      - `top closure run <prop_top/closure.rst>`_
+   * - top-route-5 tile-pin ECO
+     - prop_top, the closing ECO's database through the tile-pin ECO: a
+       design-wide 315 ps limit that gives the tiles' input pins one,
+       repaired with no slew margin (twelve threads)
+     - fff5d8a
+     - ECO written after round 3 (41, 42 and 40 minutes), GDS; full
+       sign-off run (electrical fails on one slew pin)
+     - +43.4 (the flow's report, SS)
+     - 0
+     - +1.8 (the flow's report, FF; +6.5 at SS)
+     - 0
+     - no router violation after each round; 3 pins over 315 ps in the
+       stage's last count; sign-off slew fails at ``place26036/A``
+       (324.4 ps); flat slew: 2 first-cell pins over 320 ps
+     - 5,150.6 um2 of standard cells (own script); 35,947 cells (own
+       count)
+     - `top closure run <prop_top/closure.rst>`_
 

@@ -199,9 +199,15 @@ Open (signoff/pending lists each with its figure):
   in its clock tree (`cts_repair.tcl` found no clock-tree path in the
   stand-in Liberty). The rebuild was started again from that commit
   (76f6d6b) in the same build directory: the tile's full sign-off gave
-  SIGNOFF PASS with its `rebuilt` item passing, and the top was being
-  rebuilt on the tile's real views when this commit was made. No
-  release is tagged.
+  SIGNOFF PASS with its `rebuilt` item passing. It went on from its
+  stamps in a later session: at ae47c4c (which changed no stage input)
+  the tile's sign-off passed again and the top went through global route
+  and detailed route (66 minutes on eight threads, 30.6 GB at its peak),
+  and at d991adb, whose script changes leave the ECO stages as they ran
+  (runs/prop_top/closure.rst, Script faults found in review, mended),
+  through fill and the final stage into the first ECO on twelve threads,
+  as the recorded ECOs ran. The closing ECO, the sign-off and the own
+  checks are still to run. No release is tagged.
 
 ## Building and testing
 
