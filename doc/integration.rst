@@ -738,4 +738,7 @@ modes at both corners.
        ``check-flat-slew``). The tile's views set no slew limit at its
        pins and its own sign-off drove them from a BUFx4, so neither
        level's sign-off judges them. A flat top, as a chip's sign-off may
-       read it, shows them as slew violations.
+       read it, shows them as slew violations. A further ECO on that
+       database (the tile-pin ECO) takes them to 2, but its own sign-off
+       fails slew at one standard cell pin (324.4 ps), so the views
+       handed over are still the closing ECO's.
