@@ -345,7 +345,8 @@ Each row names the commit whose files made it.
        repaired with no slew margin (twelve threads)
      - fff5d8a
      - ECO written after round 3 (41, 42 and 40 minutes), GDS; full
-       sign-off run (electrical fails on one slew pin)
+       sign-off run ended for memory before routing, drc and mutants
+       reported (electrical fails on one slew pin)
      - +43.4 (the flow's report, SS)
      - 0
      - +1.8 (the flow's report, FF; +6.5 at SS)
