@@ -171,7 +171,9 @@ Open (signoff/pending lists each with its figure):
   top to 35,947 cells, 53 under the limit. Its sign-off fails one
   standard cell pin at 324.4 ps (`place26036/A`), which its last
   reroute left, so its database is not the signed-off one; a further
-  round is the fix;
+  round is the fix, and the slew ECO (`make top-eco4`: the tile-pin
+  ECO's settings, up to two rounds on its database) is that round. It
+  has not run yet;
 - hold buffers stay far above the 1,000 aimed at (2,873 named hold
   buffers after the closing ECO);
 - our own check on the closing ECO's database that fails: the port
@@ -206,8 +208,13 @@ Open (signoff/pending lists each with its figure):
   and at d991adb, whose script changes leave the ECO stages as they ran
   (runs/prop_top/closure.rst, Script faults found in review, mended),
   through fill and the final stage into the first ECO on twelve threads,
-  as the recorded ECOs ran. The closing ECO, the sign-off and the own
-  checks are still to run. No release is tagged.
+  as the recorded ECOs ran. That build directory was lost with the
+  machine before the first ECO ended. The rebuild was started again at
+  121a5fb, from a clean checkout with an empty build directory, as the
+  two halves of `make -k signoff` (the tile's half beside the top's
+  stages up to detailed route, which runs on eight threads; the top's
+  half with the ECOs on twelve). The ECOs, the top's sign-off and the
+  own checks are still to run. No release is tagged.
 
 ## Building and testing
 
@@ -229,7 +236,7 @@ early sign-off of both levels. Flow stages rerun only when the content of
 their inputs changes.
 
 Flow targets run by level and stage (`make tile-eco`, `make tile-views`,
-`make top-route`, `make top-eco`, `make top-eco2`, `make top-eco3`,
+`make top-route`, `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco4`,
 `make top-views`; see the Makefile). The signed-off top is the closing
 ECO's (`top-eco2`).
 `make handoff` collects the hand-off views of both levels (GDS, abstract
