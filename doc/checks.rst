@@ -159,7 +159,9 @@ ICGx1_ASAP7_75t_R clock gate, whose conditional arcs are for the
 falling edge only. Every register behind a clock gate then has no rising
 clock edge, and none of its paths is timed. On the final tile alone in
 shift mode at FF, 4,692 of its 4,694 registers have no clock edge.
-Until the shift constraints avoid this, the shift sessions fail.
+So in shift mode the session frees ``scan_en``, holds the scan flops'
+SE pins at 1 instead and leaves the gates' test enable free, and every
+register then has its rising edge.
 
 Flat timing does not replace the levels' own sign-off. It checks no
 slew, capacitance or fanout, no unconstrained endpoint and no
@@ -181,7 +183,7 @@ netlist with the tile's Liberty view for the corner, the top's SPEF, the
 SDC in the session's mode and the SPEF again, reports each clock's mean
 and reference register, and writes the SDC with the reference pins
 named, which the flat session reads instead of the top's SDC. Under
-``sta`` the SDC's helper cannot tell the macros, so the clock pins of
+``sta`` the SDC's procedure cannot tell the macros, so the clock pins of
 the 20 SRAMs and of the 8 tiles' views count in the mean there, unlike
 in sign-off (464.4 against 464.9 ps
 at SS on the closing ECO's database). The references that it reports
@@ -311,8 +313,8 @@ The tile's checks and the first three failure cases were run on the
 tile's ECO database (``make checks`` targets for the tile, with
 ``CHECKS_BUILD`` outside the flow's folders). The top's checks, flat
 timing in both modes at both corners and the flat-timing failure case
-were run on the final top of run top-route-3 (its ECO database, commit
-8bb754c) with the tile's ECO netlist and SPEF in each of the eight
+were run on the final top of run top-route-3 (its ECO database of commit
+61e61f7; the checks ran at commit 8bb754c) with the tile's ECO netlist and SPEF in each of the eight
 instances.
 
 .. list-table::

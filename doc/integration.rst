@@ -229,8 +229,9 @@ they are measured on top-route-5, the top-route-3 rows show how far they
 lie below sign-off's figures.
 
 The hand-off Liberty views carry the earliest and latest sink of each
-clock as clock-tree paths. Top-route-5 has no hand-off views yet, so the
-paths below (rising edge, in ps) are those of top-route-3 after its ECO.
+clock as clock-tree paths. The paths below (rising edge, in ps) are
+those of top-route-3 after its ECO. They were not read again from the
+closing ECO's views.
 In those views the clock pins load 14.5 fF (``clk``) and 13.4 fF
 (``hclk``) at SS.
 
@@ -266,8 +267,9 @@ SS. The furthest port register lies 68.7 ps from the mean at SS and
 55.3 ps at FF. In sign-off the port skew is 69.3 ps at SS
 (``u_result.res_out_q[19]`` at 399.9 ps), 55.5 ps at TT and 55.0 ps at
 FF, against 50 ps. Every port path meets setup at SS, TT and FF there,
-but hold from the stream input ports fails (Open misses). ``hclk`` port
-registers lie within 15.6 ps of their mean.
+but hold from the stream input ports failed before the ECOs, which
+repaired it (Open misses). ``hclk`` port registers lie within 15.6 ps
+of their mean.
 
 The tile's own tree, for flat timing and for the tile's views, has this
 mean insertion delay (tile-route-1):
@@ -459,7 +461,7 @@ read.
 Shift runs with ``scan_en`` at 1 and both clocks at 10 ns (100 MHz), and
 the tester must run ``hclk`` for chain 36. The top's scan shift
 simulation passes all 37 chains, 256 bits each, on the ECO netlist of
-top-route-3. It has not run on a netlist of top-route-5.
+top-route-3 and on the closing ECO's netlist of top-route-5.
 
 Power
 -----
@@ -485,9 +487,9 @@ out.
        22.1 mW
      - top-route-3 after its ECO
 
-The top's power has not been read on top-route-5. Sign-off's power check
-passes on its routed database before the ECO, but the run records give no
-figure, so the table keeps that of top-route-3.
+On the closing ECO's database of top-route-5, sign-off's power check
+gives 319.6 mW for the top (runs/signoff.csv). Its parts were not
+recorded, so the table keeps the parts of top-route-3.
 
 Each tile counts with the 18.47 mW of its own run. The SRAM figure is an
 estimate. The sign-off limits (``macro_mw`` in signoff/prop_top.limits.toml)
@@ -552,17 +554,17 @@ Budgets).
      - 0.68%
      - 0.62%
      - 1.6%
-     - top-route-5, routed before its ECO
+     - top-route-5, closing ECO
    * - top, over its own cells and SRAMs (sign-off and own check)
      - 1.09% (7.6 mV)
-     - 1.95% (13.7 mV), over
+     - 1.24% (8.7 mV)
      - 1.6%
-     - top-route-5, routed before its ECO
+     - top-route-5, closing ECO
    * - top, at one node in each tile's centre (sign-off)
      - 1.89% (13.3 mV)
      - 2.12% (14.8 mV)
      - 1.6%
-     - top-route-5, routed before its ECO
+     - top-route-5, closing ECO
    * - tile cells through the hierarchy (first two rows added)
      - 1.07%
      - 1.01%
@@ -575,13 +577,13 @@ Sign-off draws each tile's whole current at one node in the tile's M6
 straps, so its figure there holds part of the tile's own drop as well and
 is not added to the tile's.
 
-The VSS miss over the top's own cells lies on one row segment only, on
-row 1,247 at y 338.04 um from x 66.5 to 69.9 um. Every other 50 um square
-of the top reads at most 8.7 mV (1.24%). The row lies just below the
+Before the ECOs, the top's own cells missed on VSS (1.95%, 13.7 mV) on
+one row segment only, row 1,247 at y 338.04 um from x 66.5 to 69.9 um.
+Every other 50 um square of the top read at most 8.7 mV (1.24%). The row lies just below the
 previous-wavefield SRAM ``u_prv1.u_ram`` and ends beside the plane SRAM
-``u_plane3.u_ram``. The grid leaves out the via stacks next to the
-SRAM's lower edge, so the row's VSS rail reaches the M5 straps only at
-x 49.9 um and its cells up to x 70 um are fed through 20 um of M1 and M2
+``u_plane3.u_ram``. The routed grid left out the via stacks next to the
+SRAM's lower edge, so the row's VSS rail reached the M5 straps only at
+x 49.9 um and its cells up to x 70 um were fed through 20 um of M1 and M2
 rail. The ECOs added the missing stacks (Caruaru-PROP specification,
 The top); after the third ECO the top's own cells read at most 1.24% on
 VSS. The edge bump columns removed the west-edge VSS
@@ -717,7 +719,7 @@ modes at both corners.
    * - ``clock_latency_ports``
      - ``clk`` port registers within 44.2 ps of the mean at SS (53 of
        1,122 beyond 30 ps) and 40.7 ps at FF (19), own script. ``hclk``
-       lies within 15.4 ps, the tile within 22.8 ps at SS and 15.5 ps at
+       lies within 15.6 ps, the tile within 22.8 ps at SS and 15.5 ps at
        FF.
    * - ``top_cells``
      - 34,983 standard cells against the ceiling of 36,000 (sign-off's
@@ -742,3 +744,15 @@ modes at both corners.
        database (the tile-pin ECO) takes them to 2, but its own sign-off
        fails slew at one standard cell pin (324.4 ps), so the views
        handed over are still the closing ECO's.
+   * - ``tile_clock_arrival``
+     - the tiles' registers lie 37 to 54 ps after the top's register mean
+       at SS, against 30 ps. The tile clock pins arrive 23 to 39 ps after
+       their target, and inside the tiles the registers come 14 ps later
+       than the view gives. Flat timing, which times those paths with the
+       real arrivals, passes.
+   * - ``closing_eco_scripts``
+     - three faults of the closing ECO's scripts that its run did not
+       meet (escaped bus names in the marker report, names already
+       taken, markers that start no round) are mended in the scripts;
+       the closing ECO's database was built with the scripts as they
+       were.

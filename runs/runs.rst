@@ -7,6 +7,11 @@ corner (SS, 0.63 V, 100 C) with the project's constraints, 5% OCV and
 and wires are estimated from placement, so these figures are estimates.
 Each row names the commit whose files made it.
 
+The rows top-route-5 eco3 and eco4a to eco4c are the third and fourth
+ECO runs of top-route-5. They are not the make stages of the same names,
+which came later: the stage eco3 is the tile-pin ECO and eco4 the slew
+ECO.
+
 .. list-table::
    :header-rows: 1
 
@@ -198,7 +203,7 @@ Each row names the commit whose files made it.
    * - top-route-4 scan band
      - as top-route-4, with the scan pipeline registers on a tree of
        their own from the feeder tap
-     - this commit
+     - d7f45fe
      - clock tree and its repair (trial)
      - -69.4 (flow, after the tree)
      - not read
@@ -349,7 +354,7 @@ Each row names the commit whose files made it.
        reported (electrical fails on one slew pin)
      - +43.4 (the flow's report, SS)
      - 0
-     - +1.8 (the flow's report, FF; +6.5 at SS)
+     - +1.8 (the flow's report, FF); +6.5 at SS (flat timing)
      - 0
      - no router violation after each round; 3 pins over 315 ps in the
        stage's last count; sign-off slew fails at ``place26036/A``

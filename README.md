@@ -65,10 +65,10 @@ with its commit. Placement and global-route figures use estimated wires.
 | top cells | about 18,000 (limit 36,000) | 23,462 after synthesis, 34,983 after the closing ECO (own count without taps, fill and decap; sign-off size passes), of which 2,873 named hold buffers (2,675 from the tree and global route); 35,031 after the third ECO; 34,558 routed before the ECOs (top-route-3: 40,917 final) | top-route-5 eco2, e9ebbd6 |
 | tile utilization | 58% at start | 57.8% at the floorplan, 61.9% routed (own script) | tile-route-1 |
 | top utilization | 50% | 50.1% at the floorplan, 50.6% after the closing ECO, core 372.2 x 570.8 um (own script) | top-route-5 eco2, e9ebbd6 |
-| SLVT share | at most 28% a level | tile 4.0%, top 11.5% after the fourth ECO (own script) | tile-route-1; top-route-5 eco4c, 3882121 |
+| SLVT share | at most 28% a level | tile 4.0%, top 11.5% after the fourth ECO and after the closing ECO (own script) | tile-route-1; top-route-5 eco2, e9ebbd6 |
 | port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the closing ECO 44.2 ps at SS, 40.7 ps at FF (fail against 30 ps; sign-off's 50 ps port-skew window passes at SS, TT and FF, 44.7 ps), hclk within 15.6 ps; the tiles' registers 37 to 54 ps after the top's mean at SS (own probe); fourth ECO 44.7 and 40.0 ps; before the ECOs 68.7 ps at SS, 55.3 ps at FF; top-route-3: 182.4 ps at SS | tile-route-1; top-route-5 eco2, e9ebbd6 |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
-| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the closing ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS (the same after the third and fourth ECO); own check with the tiles spread, on the closing ECO's database (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco3, c2257fa |
+| static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the closing ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS (the same after the third and fourth ECO); own check with the tiles spread, on the closing ECO's database (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco2, e9ebbd6 |
 | routing, DRC, LVS | clean | tile clean; top after the closing ECO: routing, drc (441 of 2,204 windows) and lvs pass; the fourth ECO left 3 M2 spacing markers at upright block edges, the third 4 M9.L.1 drc markers at the grid's widened strap ends; top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco2, e9ebbd6; top-route-3 |
 | slew at the tiles' first cells | the kit's 320 ps (no check of sign-off's reaches them) | 762 pins over 320 ps at SS, worst 738.2 ps behind `u_tile1/in_yst[137]` (fail; own check `check-flat-slew`); after the tile-pin ECO 2 pins, worst 365.2 ps (fail), with one standard cell pin at 324.4 ps that fails sign-off | top-route-5 eco2, e9ebbd6; top-route-5 tile-pin ECO, fff5d8a |
 | flat timing | both levels met together | after the closing ECO (the ECO's own extraction, port references resolved after the parasitics): `func` setup +4.4 ps and hold +11.9 ps at SS, hold +1.4 ps at FF, `shift` passes at SS and FF, hold inside a tile +7.0 ps at FF (pass); with the references picked before the parasitics, as the check did until this change, hold -13.5 ps at SS; third ECO: setup -191.6 ps at SS | top-route-5 eco2, e9ebbd6 |
@@ -129,7 +129,9 @@ Closed:
   been seen to fail on a bad input, flat timing on the real top;
 - the hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF, SDC), built from the databases of
-  tile-route-1 and of the closing ECO of top-route-5, the tile's SS and FF abstracts committed
+  tile-route-1 and of the closing ECO of top-route-5 (that build
+  directory was since lost with the machine, and the release rebuild
+  makes them again), the tile's SS and FF abstracts committed
   in flow/prop_tile/abstract with their accuracy against flat timing
   (optimistic for setup by up to 153 ps at SS, so the boundary is judged
   flat), the slice report (runs/prop_tile/slices.rst) and the
@@ -243,10 +245,10 @@ ECO's (`top-eco2`).
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in build/handoff,
 and `make -k signoff` rebuilds every level from a clean checkout and runs
 `signoff` and our own checks; it takes hours. Build output goes to
-`build/`. A top detailed route takes up to 32 GB (31.4 GB in
-top-route-5; 39.3 GB in the closing ECO on twelve threads,
-`make top-eco2 TOP_ROUTE_CORES=12`), so only one runs at a time on a
-48 GB machine; the whole
+`build/`. A top detailed route takes up to 40 GB (31.4 GB in
+top-route-5 on eight threads; 39.3 GB in the closing ECO on twelve
+threads, `make top-eco2 TOP_ROUTE_CORES=12`), so only one runs at a time
+on a 48 GB machine; the whole
 rebuild of both levels to the routed top took about three and a half
 hours on 15 cores.
 
