@@ -92,6 +92,19 @@ says what is compared.
 The check does not look at local density or at the placement density
 setting.
 
+Top floorplan
+-------------
+
+Streams enter the top on the west edge, results leave on the east edge,
+AHB-Lite is on the north edge, and the channels between the tiles are
+at most 10 um wide (Caruaru-PROP specification, Floorplans).
+``check-top-floorplan`` reads the final top and gives each ``s_*``,
+``m_res_*`` and ``ahb_*`` pin the die edge nearest its shapes. It then
+sorts the eight tiles from south to north, requires each to stand above
+the one before, and prints every channel, failing on one wider than
+10 um or a tile that overlaps the one below. The clock, reset and scan
+pins have no side in the specification and are not judged.
+
 Port register clocks
 --------------------
 
@@ -305,6 +318,10 @@ and looks for the expected FAIL line.
    * - ``check-ir-top-fails``
      - every power three times its value (``IR_SCALE=3``)
      - drop over 1.6% at the tiles on VDD
+   * - ``check-top-floorplan-fails``
+     - final top with ``u_tile4`` moved 3 um north in the check's own
+       session (``FLOORPLAN_MOVE``)
+     - channel below ``u_tile4`` wider than 10 um
 
 What has been run
 -----------------
@@ -399,6 +416,14 @@ clocks fail (43.4 ps at SS, 41.3 ps at FF), and so does flat slew, with
 2 first-cell pins over 320 ps (365.2 ps at ``u_tile1/hold3476/A``) and
 one standard cell pin (``place26036/A``, 324.4 ps). The top's scan shift
 passes all 37 chains on its netlist.
+
+The top floorplan check was first run on the floorplan of the release
+rebuild (commit 121a5fb, the floorplan of top-route-5 built again),
+which is where the pins and tiles are fixed. It passes: 905 ``s_*``
+pins on the west edge, 131 ``m_res_*`` on the east edge, 84 ``ahb_*``
+on the north edge, and channels of 8.29 to 8.48 um between the tiles.
+With ``u_tile4`` moved 3 um north it fails on an 11.29 um channel. It
+has not yet run on a final top.
 
 The failing figures are listed in signoff/pending
 (``clock_latency_ports``, ``tile_input_slew``). The drop check ran on the final top of

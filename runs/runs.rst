@@ -9,7 +9,7 @@ Each row names the commit whose files made it.
 
 The rows top-route-5 eco3 and eco4a to eco4c are the third and fourth
 ECO runs of top-route-5. They are not the make stages of the same names,
-which came later: the stage eco3 is the tile-pin ECO and eco4 the slew
+which came later: the stage eco3 is the tile-pin ECO and eco4 the leaf
 ECO.
 
 .. list-table::

@@ -28,10 +28,11 @@ CHECKS_CORNERS := slow fast
 .PHONY: checks checks-fails check-slvt check-slvt-tile check-slvt-top check-slvt-fails \
 	check-utilization check-utilization-tile check-utilization-top check-utilization-fails \
 	check-port-clocks check-port-clocks-tile check-port-clocks-top check-port-clocks-fails \
-	check-flat-timing check-flat-timing-fails check-flat-slew check-flat-slew-fails check-ir-top check-ir-top-fails
-checks: check-slvt check-utilization check-port-clocks check-flat-timing check-flat-slew check-ir-top
-checks-fails: check-slvt-fails check-utilization-fails check-port-clocks-fails check-flat-timing-fails \
-	check-flat-slew-fails check-ir-top-fails
+	check-flat-timing check-flat-timing-fails check-flat-slew check-flat-slew-fails check-ir-top check-ir-top-fails \
+	check-top-floorplan check-top-floorplan-fails
+checks: check-slvt check-utilization check-top-floorplan check-port-clocks check-flat-timing check-flat-slew check-ir-top
+checks-fails: check-slvt-fails check-utilization-fails check-top-floorplan-fails check-port-clocks-fails \
+	check-flat-timing-fails check-flat-slew-fails check-ir-top-fails
 
 # SLVT SHARE
 check-slvt: check-slvt-tile check-slvt-top
@@ -74,6 +75,20 @@ check-utilization-fails:
 	! UTIL_FLOORPLAN_ODB=$(CHECKS_BUILD)/utilization_thinned.odb UTIL_FINAL_ODB=$(CHECKS_TILE_FINAL)/6_final.odb \
 	  $(CHECKS_OPENROAD) scripts/utilization.tcl | tee $(CHECKS_BUILD)/utilization_thinned.log
 	grep -q "^utilization: FAIL, .* at the floorplan does not round to 58%" $(CHECKS_BUILD)/utilization_thinned.log
+
+# TOP FLOORPLAN
+# Pin sides by interface and the channels between the tiles, on the final top.
+check-top-floorplan:
+	mkdir -p $(CHECKS_BUILD)
+	FLOORPLAN_ODB=$(CHECKS_TOP_FINAL)/6_final.odb $(CHECKS_OPENROAD) scripts/top_floorplan.tcl \
+	  | tee $(CHECKS_BUILD)/top_floorplan.log
+
+# The check must fail with u_tile4 moved 3 um north, which widens the channel below it past 10 um.
+check-top-floorplan-fails:
+	mkdir -p $(CHECKS_BUILD)
+	! FLOORPLAN_ODB=$(CHECKS_TOP_FINAL)/6_final.odb FLOORPLAN_MOVE="u_tile4 3" $(CHECKS_OPENROAD) \
+	  scripts/top_floorplan.tcl | tee $(CHECKS_BUILD)/top_floorplan_moved.log
+	grep -q "^top_floorplan: FAIL, the channel below u_tile4 is" $(CHECKS_BUILD)/top_floorplan_moved.log
 
 # PORT REGISTER CLOCKS
 # One session a corner, in functional mode.

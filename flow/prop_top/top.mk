@@ -223,22 +223,25 @@ $(TOP)/eco3.done: $(TOP)/eco3.sha256
 	head -4 $(TOP)/reports/asap7/prop_top/eco3/6_corners.rpt
 	touch $@
 
-# SLEW ECO
-# eco.tcl once more, on the tile-pin ECO's database and with sign-off's parasitics of it, into the eco4 variant, with
-# the tile-pin ECO's settings. That stage's third round was its last, and the reroute of that round left slew misses
-# that no round repaired: in its sign-off one cell pin at SS (324.4 ps against 320 ps), and two of the tiles'
-# first-cell pins in the flat top (make check-flat-slew). Up to two rounds, within the cells that the top's limit
-# leaves.
+# LEAF ECO
+# eco.tcl once more, on the tile-pin ECO's database and with sign-off's parasitics of it, into the eco4 variant. Its
+# round 0 moves the port registers' clocks towards the registers' mean (port_leaves.tcl): pads ahead of the leaves
+# that hold early port registers, and nearby leaves of the same gate for the rest. Up to two repair rounds follow
+# with the tile-pin ECO's settings, which also take the slew misses that the tile-pin ECO's last reroute left (in its
+# sign-off one cell pin at SS, 324.4 ps against 320 ps, and two of the tiles' first-cell pins in the flat top), within
+# the cells that the top's limit leaves.
 TOP_ECO4 := $(TOP)/results/asap7/prop_top/eco4
 TOP_ECO4_ORFS := $(TOP_FILL_ORFS) $(TOP_GDS) FLOW_VARIANT=eco4
 TOP_ECO3_SIGNOFF := $(TOP)/signoff_eco3
 TOP_ECO3_DRC := $(TOP)/reports/asap7/prop_top/eco3/6_0_eco_drc.rpt
 TOP_ECO4_SETTINGS := ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=3 ECO_ROUNDS=2 ECO_MARKERS=1 \
-	ECO_SDC_AFTER_PARASITICS=1 ECO_REPAIR_TCL=$(TOP_ROOT)/flow/prop_top/closing_repair.tcl
+	ECO_SDC_AFTER_PARASITICS=1 ECO_REPAIR_TCL=$(TOP_ROOT)/flow/prop_top/closing_repair.tcl \
+	ECO_CLOCK_TCL=$(TOP_ROOT)/flow/prop_top/port_leaves.tcl
 $(TOP)/eco4.sha256: $(TOP)/eco3.done FORCE
 	echo "$(TOP_SETTINGS) $(TOP_FILL) $(TOP_GDS) $(TOP_ECO4_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_ECO3)/6_final.odb \
 		$(TOP_ECO3_DRC) $(TOP_INPUTS) $(TOP_ROOT)/flow/common/eco.tcl $(TOP_FINAL_SCRIPTS) \
-		$(addprefix $(TOP_ROOT)/flow/prop_top/,tile_pins.sdc closing_repair.tcl port_hold.tcl edge_cuts.tcl detours.tcl)
+		$(addprefix $(TOP_ROOT)/flow/prop_top/,tile_pins.sdc closing_repair.tcl port_hold.tcl edge_cuts.tcl detours.tcl \
+		port_leaves.tcl)
 
 $(TOP)/eco4.done: $(TOP)/eco4.sha256
 	cd $(TOP_ROOT) && signoff run signoff/prop_top.toml -D stage=eco3 -j 4 --only parasitics --out $(TOP_ECO3_SIGNOFF) | tail -3

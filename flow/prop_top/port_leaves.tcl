@@ -1,0 +1,413 @@
+# After the closing ECO the early port registers sat under leaves that hold only early port registers, and the late
+# ones alone at the ends of far leaves (closure record, Every port register off the mean, by leaf), so the edits here
+# work leaf by leaf. The round's extraction times them.
+
+namespace eval ::port_leaves {
+  variable window 25.0
+  variable reach 20.0
+  variable pad_master BUFx4f_ASAP7_75t_L
+  variable pad_limit 2
+}
+
+proc ::port_leaves::pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc ::port_leaves::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc ::port_leaves::clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The nearest clock gate above a clock net, or "" on a free branch.
+proc ::port_leaves::gate {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set source [driver $net]
+    if {$source eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+    set input [clock_input $source]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  error "port_leaves: the tree above [$net getName] has no end"
+}
+
+# Register clock pins on a clock net and below it through buffers.
+proc ::port_leaves::below {net registers} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [pin_name $iterm]
+      if {[dict exists $registers $pin]} {
+        lappend found $pin
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc ::port_leaves::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::port_leaves::distance {a b} {
+  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]) / 1000.0}]
+}
+
+proc ::port_leaves::worst {values} {
+  set worst 0.0
+  foreach value $values {
+    set worst [expr {max($worst, abs($value))}]
+  }
+  return $worst
+}
+
+proc ::port_leaves::plus {values steps count} {
+  return [lmap value $values step $steps {expr {$value + $count * $step}}]
+}
+
+proc ::port_leaves::free_serial {block prefix} {
+  set serial 0
+  while {[$block findInst ${prefix}_$serial] ne "NULL" || [$block findNet ${prefix}_net_$serial] ne "NULL"} {
+    incr serial
+  }
+  return $serial
+}
+
+proc ::port_leaves::span {values} {
+  return [format "%.1f to %+.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# ARRIVALS
+# Each clk register's rising arrival at each corner, midway between early and late, less the mean there over the
+# same register pins as the port-register check takes (macros with a clock-to-output arc included).
+set block [ord::get_db_block]
+sta::worst_slack_cmd max
+set corners {}
+set arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk]} {
+    error "port_leaves: no clk arrival at [get_full_name $pin]"
+  }
+  if {![llength $corners]} {
+    set corners [lsort [dict keys [dict get $times clk]]]
+    if {[llength $corners] < 2} {
+      error "port_leaves: clk is timed at [llength $corners] corner, where SS and FF are needed"
+    }
+  }
+  lappend arrivals [list $pin [lmap corner $corners {sta::time_sta_ui [dict get $times clk $corner]}]]
+}
+set means [lmap index [lsearch -all $corners *] {
+  expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1 $index}]] / double([llength $arrivals])}
+}]
+set current {}
+foreach entry $arrivals {
+  lassign $entry pin values
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} continue
+  dict set current [::port_leaves::pin_name $iterm] [lmap value $values mean $means {expr {$value - $mean}}]
+}
+puts "port_leaves: [llength $arrivals] clk register pins, mean [join [lmap corner $corners mean $means {
+  format {%.1f ps at %s} $mean $corner}] {, }]"
+
+# A port register as the check counts it: an input port other than scan_en reaches one of its data pins (scan_en is
+# held in the check's functional mode and free here), or its output reaches an output port.
+set port_registers {}
+set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && $iterm ne ""} {
+    dict set port_registers [[$iterm getInst] getName] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && $iterm ne ""} {
+    dict set port_registers [[$iterm getInst] getName] 1
+  }
+}
+
+# PAD DELAY
+# What one pad adds at each corner, from the padding buffers that the tree already has: the median of their delays.
+set delays [lmap corner $corners {list}]
+foreach inst [$block getInsts] {
+  if {![string match clk_pad_* [$inst getName]]} continue
+  set times {}
+  foreach pin {A Y} {
+    lappend times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0] rise]
+  }
+  lassign $times in out
+  if {![dict exists $in clk] || ![dict exists $out clk]} continue
+  foreach corner $corners index [lsearch -all $corners *] {
+    lset delays $index end+1 [sta::time_sta_ui [expr {[dict get $out clk $corner] - [dict get $in clk $corner]}]]
+  }
+}
+if {![llength [lindex $delays 0]]} {
+  error "port_leaves: no padding buffer of clk to measure a pad's delay on"
+}
+set steps [lmap values $delays {lindex [lsort -real $values] [expr {[llength $values] / 2}]}]
+puts "port_leaves: a pad adds [join [lmap corner $corners step $steps {format {%.1f ps at %s} $step $corner}] {, }]\
+  (median of [llength [lindex $delays 0]] padding buffers)"
+
+# PORT REGISTERS BY LEAF
+set leaves {}
+set clock_iterms {}
+foreach name [lsort [dict keys $port_registers]] {
+  set clock [[$block findInst $name] findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set pin [::port_leaves::pin_name $clock]
+  if {![dict exists $current $pin]} continue
+  dict lappend leaves [[$clock getNet] getName] $pin
+  dict set clock_iterms $pin $clock
+}
+set ports [dict keys $clock_iterms]
+foreach corner $corners index [lsearch -all $corners *] {
+  puts "port_leaves: [llength $ports] port registers of clk,\
+    [::port_leaves::span [lmap pin $ports {lindex [dict get $current $pin] $index}]] from the mean at $corner"
+}
+
+# EARLY LEAVES
+# A pad ahead of a leaf buffer delays every register below it, far buffers included. A leaf takes the number of pads,
+# up to pad_limit, that brings the port registers below it nearest the mean, so long as none then lies more than the
+# window late.
+set pads {}
+dict for {net_name pins} $leaves {
+  set net [$block findNet $net_name]
+  set leaf [::port_leaves::driver $net]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  set under [::port_leaves::below $net $current]
+  set under_ports {}
+  foreach pin $under {
+    if {[dict exists $clock_iterms $pin]} {
+      lappend under_ports $pin
+    }
+  }
+  set now [::port_leaves::worst [concat {*}[lmap pin $under_ports {dict get $current $pin}]]]
+  if {$now <= $::port_leaves::window} continue
+  set chosen 0
+  set best $now
+  for {set count 1} {$count <= $::port_leaves::pad_limit} {incr count} {
+    set moved [concat {*}[lmap pin $under_ports {::port_leaves::plus [dict get $current $pin] $steps $count}]]
+    if {[tcl::mathfunc::max {*}$moved] > $::port_leaves::window} break
+    if {[::port_leaves::worst $moved] < $best} {
+      set chosen $count
+      set best [::port_leaves::worst $moved]
+    }
+  }
+  if {!$chosen} continue
+  dict set pads [$leaf getName] $chosen
+  foreach pin $under {
+    dict set current $pin [::port_leaves::plus [dict get $current $pin] $steps $chosen]
+  }
+  puts [format "port_leaves: leaf %s, %d port registers of %d registers below it within %.1f ps, %d pads, then\
+    %.1f ps" [$leaf getName] [llength $under_ports] [llength $under] $now $chosen $best]
+}
+
+# NEARBY LEAVES
+# A leaf here is a buffer's clock net with clk registers on it, and the arrival that it offers is its registers'
+# mean, pads included. A port register that is still off the mean takes the nearest leaf of its own gate within
+# reach whose arrival lies inside the window less 5 ps at every corner. A padded leaf neither gives nor takes one.
+set padded_nets {}
+dict for {name count} $pads {
+  dict set padded_nets [[[[$block findInst $name] findITerm Y] getNet] getName] 1
+}
+set offers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [dict exists $padded_nets [$net getName]]} continue
+  set leaf [::port_leaves::driver $net]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  set sums [lmap corner $corners {expr 0.0}]
+  set places {}
+  foreach iterm [$net getITerms] {
+    set pin [::port_leaves::pin_name $iterm]
+    if {![$iterm isInputSignal] || ![dict exists $current $pin]} continue
+    set sums [lmap sum $sums value [dict get $current $pin] {expr {$sum + $value}}]
+    lappend places [::port_leaves::centre [$iterm getInst]]
+  }
+  if {![llength $places]} continue
+  set arrival [lmap sum $sums {expr {$sum / [llength $places]}}]
+  if {[::port_leaves::worst $arrival] > $::port_leaves::window - 5.0} continue
+  dict lappend offers [::port_leaves::gate $net] [list $net $arrival $places]
+}
+
+set moves {}
+set targets {}
+foreach pin $ports {
+  set values [dict get $current $pin]
+  if {[::port_leaves::worst $values] <= $::port_leaves::window} continue
+  set iterm [dict get $clock_iterms $pin]
+  set own [$iterm getNet]
+  if {[dict exists $padded_nets [$own getName]]} continue
+  set place [::port_leaves::centre [$iterm getInst]]
+  set chosen ""
+  set nearest $::port_leaves::reach
+  foreach offer [expr {[dict exists $offers [::port_leaves::gate $own]] ? [dict get $offers [::port_leaves::gate $own]] : {}}] {
+    lassign $offer net arrival places
+    if {[$net getName] eq [$own getName]} continue
+    foreach other $places {
+      set distance [::port_leaves::distance $place $other]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set chosen [list $net $arrival]
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    puts "port_leaves: $pin stays at [join [lmap value $values {format %+.1f $value}] /] ps, no leaf of its gate within\
+      $::port_leaves::reach um lies near the mean"
+    continue
+  }
+  lassign $chosen net arrival
+  lappend moves [list $iterm $net]
+  dict set targets [$net getName] 1
+  dict set current $pin $arrival
+  puts [format "port_leaves: %s from %s (%s ps) to %s (%s ps), %.1f um away" $pin [$own getName] \
+    [join [lmap value $values {format %+.1f $value}] /] [$net getName] \
+    [join [lmap value $arrival {format %+.1f $value}] /] $nearest]
+}
+
+# FAR LEAVES
+# A late port register that found no leaf sits alone under a far buffer (clk_leaf_*) of cts_repair.tcl, or under a
+# repeater of the first ECO (clk_split_*). Such a buffer takes its input one level up the tree, ahead of the buffer
+# that drives it, which saves that buffer's delay, if its registers then lie nearer the mean and none too early. A far
+# buffer whose net gives or takes a moved register keeps its input.
+set moving {}
+foreach move $moves {
+  lassign $move iterm net
+  dict set moving [[$iterm getNet] getName] 1
+}
+set retaps {}
+foreach pin $ports {
+  if {[tcl::mathfunc::max {*}[dict get $current $pin]] <= $::port_leaves::window} continue
+  set net [[dict get $clock_iterms $pin] getNet]
+  set far [::port_leaves::driver $net]
+  if {$far eq "" || ![string match clk_leaf_* [$far getName]] && ![string match clk_split_* [$far getName]]} continue
+  if {[dict exists $retaps [$far getName]] || [dict exists $moving [$net getName]]
+      || [dict exists $targets [$net getName]] || [dict exists $padded_nets [$net getName]]} continue
+  set parent [::port_leaves::driver [[$far findITerm A] getNet]]
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+  set times {}
+  foreach side {A Y} {
+    lappend times [::clock_arrival::at_vertex [lindex [[get_pins [$parent getName]/$side] vertices] 0] rise]
+  }
+  lassign $times in out
+  set saving [lmap corner $corners {
+    sta::time_sta_ui [expr {[dict get $out clk $corner] - [dict get $in clk $corner]}]
+  }]
+  set under [::port_leaves::below $net $current]
+  set old [concat {*}[lmap name $under {dict get $current $name}]]
+  set new [concat {*}[lmap name $under {::port_leaves::plus [dict get $current $name] $saving -1}]]
+  if {[::port_leaves::worst $new] >= [::port_leaves::worst $old] || [tcl::mathfunc::min {*}$new] < -$::port_leaves::window} {
+    puts [format "port_leaves: far buffer %s keeps its input, ahead of %s its registers would lie within %.1f ps" \
+      [$far getName] [$parent getName] [::port_leaves::worst $new]]
+    continue
+  }
+  dict set retaps [$far getName] [[$parent findITerm A] getNet]
+  foreach name $under {
+    dict set current $name [::port_leaves::plus [dict get $current $name] $saving -1]
+  }
+  puts [format "port_leaves: far buffer %s takes its input ahead of %s, its %d registers from %.1f to %.1f ps" \
+    [$far getName] [$parent getName] [llength $under] [::port_leaves::worst $old] [::port_leaves::worst $new]]
+}
+
+# PREDICTION
+# The mean moves with every register that moves, the non-port ones included.
+set count [llength $arrivals]
+set drift [lmap corner $corners {expr 0.0}]
+foreach entry $arrivals {
+  lassign $entry pin values
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || ![dict exists $current [::port_leaves::pin_name $iterm]]} continue
+  set now [dict get $current [::port_leaves::pin_name $iterm]]
+  set drift [lmap sum $drift value $values mean $means shifted $now {
+    expr {$sum + ($shifted - ($value - $mean)) / $count}
+  }]
+}
+foreach corner $corners index [lsearch -all $corners *] {
+  puts "port_leaves: predicted [::port_leaves::span [lmap pin $ports {
+    expr {[lindex [dict get $current $pin] $index] - [lindex $drift $index]}}]] from the mean at $corner\
+    (the mean moves [format %+.2f [lindex $drift $index]] ps)"
+}
+utl::info FLW 943 "port_leaves: [dict size $pads] leaves to pad with [tcl::mathop::+ 0 {*}[dict values $pads]] pads,\
+  [llength $moves] port registers to move to another leaf, [dict size $retaps] far buffers to take their input one\
+  level up"
+
+# EDITS
+# PORT_LEAVES_DRY stops here, after the report.
+if {![info exists ::env(PORT_LEAVES_DRY)]} {
+  # A pad goes beside its leaf buffer, and the ECO legalizes it.
+  set master [[ord::get_db] findMaster $::port_leaves::pad_master]
+  dict for {name count} $pads {
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set serial [::port_leaves::free_serial $block clk_leaf_pad]
+      set net [odb::dbNet_create $block clk_leaf_pad_net_$serial]
+      $net setSigType CLOCK
+      set pad [odb::dbInst_create $block $master clk_leaf_pad_$serial]
+      [$pad findITerm A] connect [$input getNet]
+      [$pad findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+    }
+  }
+
+  # A leaf buffer that a move leaves without loads goes too.
+  set emptied {}
+  foreach move $moves {
+    lassign $move iterm net
+    dict set emptied [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict for {name net} $retaps {
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  set removed 0
+  foreach name [dict keys $emptied] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+    set leaf [::port_leaves::driver $net]
+    if {$leaf eq ""} continue
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  global_connect
+  utl::info FLW 944 "port_leaves: [tcl::mathop::+ 0 {*}[dict values $pads]] pads added, [llength $moves] port registers\
+    moved, [dict size $retaps] far buffers moved up, $removed emptied leaf buffers removed"
+}

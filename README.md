@@ -124,7 +124,9 @@ Closed:
   top after its parasitics), the top's static drop with the tiles' current
   spread over their pins (`make check-ir-top`, standing in for sign-off's
   figure at the tiles), the slew at the tiles' first cells in the flat
-  top (`make check-flat-slew`, which fails), the top's scan shift simulation (37 of 37
+  top (`make check-flat-slew`, which fails), the top's floorplan targets
+  (pin sides and the channels between the tiles, `make check-top-floorplan`,
+  run so far on the floorplan), the top's scan shift simulation (37 of 37
   chains on the ECO netlist) and the scan chain check in CI. Each has
   been seen to fail on a bad input, flat timing on the real top;
 - the hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
@@ -173,9 +175,10 @@ Open (signoff/pending lists each with its figure):
   top to 35,947 cells, 53 under the limit. Its sign-off fails one
   standard cell pin at 324.4 ps (`place26036/A`), which its last
   reroute left, so its database is not the signed-off one; a further
-  round is the fix, and the slew ECO (`make top-eco4`: the tile-pin
-  ECO's settings, up to two rounds on its database) is that round. It
-  has not run yet;
+  round is the fix. The leaf ECO (`make top-eco4`, on the tile-pin
+  ECO's database) gives it two repair rounds with the tile-pin ECO's
+  settings, after clock edits that move the port registers' clocks
+  towards the registers' mean (`port_leaves.tcl`). It has not run yet;
 - hold buffers stay far above the 1,000 aimed at (2,873 named hold
   buffers after the closing ECO);
 - our own check on the closing ECO's database that fails: the port
