@@ -362,4 +362,17 @@ ECO.
      - 5,150.6 um2 of standard cells (own script); 35,947 cells (own
        count)
      - `top closure run <prop_top/closure.rst>`_
-
+   * - release rebuild
+     - both levels from a clean checkout with an empty build directory
+       (tile, then the top on eight threads to detailed route)
+     - 121a5fb
+     - tile to GDS and full sign-off (SIGNOFF PASS); top through
+       detailed route, fill and final; stopped in the first ECO's
+       round 0 when the session could not hold the ECOs
+     - +10.8 (tile, sign-off); -30.2 (top, the flow's report, SS)
+     - 0 (tile)
+     - +7.0 (tile, FF); -19.9 (top, the flow's report, SS)
+     - 0 (top global route)
+     - tile clean; top no router violation
+     - tile 4,368.46 um2 (sign-off); top not measured before its ECOs
+     - `release rebuild <release.rst>`_

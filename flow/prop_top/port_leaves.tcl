@@ -7,6 +7,8 @@ namespace eval ::port_leaves {
   variable reach 20.0
   variable pad_master BUFx4f_ASAP7_75t_L
   variable pad_limit 2
+  variable pad_budget 24
+  variable move_limit 4
 }
 
 proc ::port_leaves::pin_name {iterm} {
@@ -198,10 +200,14 @@ foreach corner $corners index [lsearch -all $corners *] {
 # EARLY LEAVES
 # A pad ahead of a leaf buffer delays every register below it, far buffers included. A leaf takes the number of pads,
 # up to pad_limit, that brings the port registers below it nearest the mean, so long as none then lies more than the
-# window late.
-set pads {}
+# window late. The earliest leaves come first, until the pads reach pad_budget, since the top has few cells to spare.
+set ranked {}
 dict for {net_name pins} $leaves {
-  set net [$block findNet $net_name]
+  lappend ranked [list [tcl::mathfunc::min {*}[concat {*}[lmap pin $pins {dict get $current $pin}]]] $net_name]
+}
+set pads {}
+foreach entry [lsort -real -index 0 $ranked] {
+  set net [$block findNet [lindex $entry 1]]
   set leaf [::port_leaves::driver $net]
   if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
   set under [::port_leaves::below $net $current]
@@ -223,7 +229,7 @@ dict for {net_name pins} $leaves {
       set best [::port_leaves::worst $moved]
     }
   }
-  if {!$chosen} continue
+  if {!$chosen || [tcl::mathop::+ $chosen {*}[dict values $pads]] > $::port_leaves::pad_budget} continue
   dict set pads [$leaf getName] $chosen
   foreach pin $under {
     dict set current $pin [::port_leaves::plus [dict get $current $pin] $steps $chosen]
@@ -235,7 +241,8 @@ dict for {net_name pins} $leaves {
 # NEARBY LEAVES
 # A leaf here is a buffer's clock net with clk registers on it, and the arrival that it offers is its registers'
 # mean, pads included. A port register that is still off the mean takes the nearest leaf of its own gate within
-# reach whose arrival lies inside the window less 5 ps at every corner. A padded leaf neither gives nor takes one.
+# reach whose arrival lies inside the window less 5 ps at every corner. A padded leaf neither gives nor takes one,
+# and a leaf takes at most move_limit, so that its own arrival stays about where it was.
 set padded_nets {}
 dict for {name count} $pads {
   dict set padded_nets [[[[$block findInst $name] findITerm Y] getNet] getName] 1
@@ -273,6 +280,7 @@ foreach pin $ports {
   foreach offer [expr {[dict exists $offers [::port_leaves::gate $own]] ? [dict get $offers [::port_leaves::gate $own]] : {}}] {
     lassign $offer net arrival places
     if {[$net getName] eq [$own getName]} continue
+    if {[dict exists $targets [$net getName]] && [dict get $targets [$net getName]] >= $::port_leaves::move_limit} continue
     foreach other $places {
       set distance [::port_leaves::distance $place $other]
       if {$distance < $nearest} {
@@ -288,7 +296,7 @@ foreach pin $ports {
   }
   lassign $chosen net arrival
   lappend moves [list $iterm $net]
-  dict set targets [$net getName] 1
+  dict incr targets [$net getName]
   dict set current $pin $arrival
   puts [format "port_leaves: %s from %s (%s ps) to %s (%s ps), %.1f um away" $pin [$own getName] \
     [join [lmap value $values {format %+.1f $value}] /] [$net getName] \
@@ -299,11 +307,10 @@ foreach pin $ports {
 # A late port register that found no leaf sits alone under a far buffer (clk_leaf_*) of cts_repair.tcl, or under a
 # repeater of the first ECO (clk_split_*). Such a buffer takes its input one level up the tree, ahead of the buffer
 # that drives it, which saves that buffer's delay, if its registers then lie nearer the mean and none too early. A far
-# buffer whose net gives or takes a moved register keeps its input.
+# buffer whose net takes a moved register keeps its input.
 set moving {}
 foreach move $moves {
-  lassign $move iterm net
-  dict set moving [[$iterm getNet] getName] 1
+  dict set moving [::port_leaves::pin_name [lindex $move 0]] 1
 }
 set retaps {}
 foreach pin $ports {
@@ -311,8 +318,8 @@ foreach pin $ports {
   set net [[dict get $clock_iterms $pin] getNet]
   set far [::port_leaves::driver $net]
   if {$far eq "" || ![string match clk_leaf_* [$far getName]] && ![string match clk_split_* [$far getName]]} continue
-  if {[dict exists $retaps [$far getName]] || [dict exists $moving [$net getName]]
-      || [dict exists $targets [$net getName]] || [dict exists $padded_nets [$net getName]]} continue
+  if {[dict exists $retaps [$far getName]] || [dict exists $targets [$net getName]]
+      || [dict exists $padded_nets [$net getName]]} continue
   set parent [::port_leaves::driver [[$far findITerm A] getNet]]
   if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
   set times {}
@@ -323,7 +330,12 @@ foreach pin $ports {
   set saving [lmap corner $corners {
     sta::time_sta_ui [expr {[dict get $out clk $corner] - [dict get $in clk $corner]}]
   }]
-  set under [::port_leaves::below $net $current]
+  set under {}
+  foreach name [::port_leaves::below $net $current] {
+    if {![dict exists $moving $name]} {
+      lappend under $name
+    }
+  }
   set old [concat {*}[lmap name $under {dict get $current $name}]]
   set new [concat {*}[lmap name $under {::port_leaves::plus [dict get $current $name] $saving -1}]]
   if {[::port_leaves::worst $new] >= [::port_leaves::worst $old] || [tcl::mathfunc::min {*}$new] < -$::port_leaves::window} {

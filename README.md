@@ -10,10 +10,10 @@ register block. The target is ASAP7 at 1.0 GHz, with one result plane every
 160 cycles.
 
 **Status: not signed off.** `prop_tile` gives SIGNOFF PASS. It was
-rebuilt from an empty build directory on a new machine at commit 924cf0c,
-and its final database came out byte for byte as the one its committed
-abstracts name, with the same sign-off figures as run tile-route-1
-(runs/signoff.csv).
+rebuilt from an empty build directory on a new machine at commit 924cf0c
+and again at 121a5fb (release rebuild), and each time its final database
+came out byte for byte as the one its committed abstracts name, with the
+same sign-off figures as run tile-route-1 (runs/signoff.csv).
 
 `prop_top` is not signed off, and only the drop analysis holds it back:
 its full `signoff` run gives SIGNOFF OPEN with ir as the one open check.
@@ -193,33 +193,20 @@ Open (signoff/pending lists each with its figure):
 - the three faults that a code review found in the closing ECO's
   scripts are mended in the scripts; the fourth and closing ECO
   databases were not rebuilt with them;
-- release 1.0: the clean rebuild of both levels (`make -k signoff`
-  from a clean checkout with an empty build directory, top detailed
-  route and ECOs on eight threads) was started at commit 6e20a82 after
-  the closing ECO's sign-off. Its tile part finished in 70 minutes, and
-  the tile's final database and its LEF and Liberty views came out byte
-  for byte as those of the build that this README describes (sha256).
-  It then showed two faults of the Makefile, both mended in the commit
-  that records them: the tile's sign-off ran before the tile's views
-  existed, so its `rebuilt` item failed, and the top, read by the same
-  make before the tile's views existed, took their stand-ins and stopped
-  in its clock tree (`cts_repair.tcl` found no clock-tree path in the
-  stand-in Liberty). The rebuild was started again from that commit
-  (76f6d6b) in the same build directory: the tile's full sign-off gave
-  SIGNOFF PASS with its `rebuilt` item passing. It went on from its
-  stamps in a later session: at ae47c4c (which changed no stage input)
-  the tile's sign-off passed again and the top went through global route
-  and detailed route (66 minutes on eight threads, 30.6 GB at its peak),
-  and at d991adb, whose script changes leave the ECO stages as they ran
-  (runs/prop_top/closure.rst, Script faults found in review, mended),
-  through fill and the final stage into the first ECO on twelve threads,
-  as the recorded ECOs ran. That build directory was lost with the
-  machine before the first ECO ended. The rebuild was started again at
-  121a5fb, from a clean checkout with an empty build directory, as the
-  two halves of `make -k signoff` (the tile's half beside the top's
-  stages up to detailed route, which runs on eight threads; the top's
-  half with the ECOs on twelve). The ECOs, the top's sign-off and the
-  own checks are still to run. No release is tagged.
+- release 1.0 (runs/release.rst): earlier attempts of the clean
+  rebuild found and mended two faults of the Makefile (the tile's
+  sign-off before its views, the top reading the tile's stand-ins), and
+  their build directory was lost with the machine before the first
+  ECO ended. The rebuild was started again at 121a5fb from a clean
+  checkout with an empty build directory, as the two halves of
+  `make -k signoff`. The tile gave SIGNOFF PASS with every figure of
+  runs/signoff.csv unchanged and the committed abstracts' source
+  database byte for byte. The top repeated the recorded figures
+  through detailed route (no violation, 62 minutes on eight threads)
+  and into the first ECO's round 0, where it was stopped because the
+  ECOs could not end within the session. The ECOs, the top's sign-off
+  and the own checks on the final top are still to run. No release is
+  tagged.
 
 ## Building and testing
 
