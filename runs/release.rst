@@ -87,7 +87,19 @@ The top to its routed database
        57 nets rerouted
      - the same
 
-No figure moved up to the first ECO's round 0. The drop retry on this
-routed database and the leaf ECO's probe on it are recorded in the
-closure record (Leaf ECO: the port registers' leaves) and in
-signoff/pending.
+No figure moved up to the first ECO's round 0.
+
+On this routed database, before the ECOs, the drop's ``tool:`` rows were
+tried again with ``signoff run signoff/prop_top.toml -D stage=base
+--only ir``::
+
+    fail drop/VDD: 1.8936 % (at most 1.6), 13.3 mV at u_tile7 (280.962, 527.793)
+    fail drop/VSS: 2.116 % (at most 1.6), 14.8 mV at u_tile0 (280.962, 41.649)
+
+These are the figures of every earlier run, at the node where the
+analysis draws a tile's whole current. Over the top's own cells the same
+run reads 7.63 mV (1.09%, ``clk_pad_279``) on VDD and 13.68 mV (1.95%,
+the row at y 338.04 um under ``u_prv1.u_ram``) on VSS, the recorded
+figures from before the ECO's via stacks. The leaf ECO's clock edits
+were also tried on this database (closure record, Leaf ECO: the port
+registers' leaves).
