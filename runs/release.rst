@@ -87,7 +87,13 @@ The top to its routed database
        57 nets rerouted
      - the same
 
-No figure moved up to the first ECO's round 0.
+No figure moved up to the first ECO's round 0. The first ECO was then
+started once more (``make top-eco TOP_ROUTE_CORES=12``) to obtain its
+round 0 database for a probe, and it was stopped after that round. The
+round repeated the recorded one (run top-route-5 eco4c) exactly, in
+2,156 s against 2,160 s::
+
+    [INFO FLW-0910] eco: round 0, extracted, setup 0, hold 873, slew 196, capacitance 0; worst setup 39.3 ps, hold -53.3 ps
 
 On this routed database, before the ECOs, the drop's ``tool:`` rows were
 tried again with ``signoff run signoff/prop_top.toml -D stage=base

@@ -290,24 +290,24 @@ foreach pin $ports {
     }
   }
   if {$chosen eq ""} {
-    puts "port_leaves: $pin stays at [join [lmap value $values {format %+.1f $value}] /] ps, no leaf of its gate within\
-      $::port_leaves::reach um lies near the mean"
+    puts "port_leaves: $pin stays at [join [lmap value $values {format %+.1f $value}] /] ps ([join $corners /]), no leaf\
+      of its gate within $::port_leaves::reach um lies near the mean"
     continue
   }
   lassign $chosen net arrival
   lappend moves [list $iterm $net]
   dict incr targets [$net getName]
   dict set current $pin $arrival
-  puts [format "port_leaves: %s from %s (%s ps) to %s (%s ps), %.1f um away" $pin [$own getName] \
+  puts [format "port_leaves: %s from %s (%s ps) to %s (%s ps, %s), %.1f um away" $pin [$own getName] \
     [join [lmap value $values {format %+.1f $value}] /] [$net getName] \
-    [join [lmap value $arrival {format %+.1f $value}] /] $nearest]
+    [join [lmap value $arrival {format %+.1f $value}] /] [join $corners /] $nearest]
 }
 
 # FAR LEAVES
 # A late port register that found no leaf sits alone under a far buffer (clk_leaf_*) of cts_repair.tcl, or under a
 # repeater of the first ECO (clk_split_*). Such a buffer takes its input one level up the tree, ahead of the buffer
-# that drives it, which saves that buffer's delay, if its registers then lie nearer the mean and none too early. A far
-# buffer whose net takes a moved register keeps its input.
+# that drives it, which saves at least that buffer's delay, if its registers then lie nearer the mean and none too
+# early even with no wire to the far buffer. A far buffer whose net takes a moved register keeps its input.
 set moving {}
 foreach move $moves {
   dict set moving [::port_leaves::pin_name [lindex $move 0]] 1
@@ -323,12 +323,17 @@ foreach pin $ports {
   set parent [::port_leaves::driver [[$far findITerm A] getNet]]
   if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
   set times {}
-  foreach side {A Y} {
-    lappend times [::clock_arrival::at_vertex [lindex [[get_pins [$parent getName]/$side] vertices] 0] rise]
+  foreach pin [list [$parent getName]/A [$parent getName]/Y [$far getName]/A] {
+    lappend times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   }
-  lassign $times in out
+  lassign $times in out far_in
   set saving [lmap corner $corners {
     sta::time_sta_ui [expr {[dict get $out clk $corner] - [dict get $in clk $corner]}]
+  }]
+  # The new wire from the net ahead to the far buffer is not known before the reroute. With none at all, the far
+  # buffer would gain its whole input path from that net, and even then none of its registers may lie too early.
+  set bound [lmap corner $corners {
+    sta::time_sta_ui [expr {[dict get $far_in clk $corner] - [dict get $in clk $corner]}]
   }]
   set under {}
   foreach name [::port_leaves::below $net $current] {
@@ -338,9 +343,12 @@ foreach pin $ports {
   }
   set old [concat {*}[lmap name $under {dict get $current $name}]]
   set new [concat {*}[lmap name $under {::port_leaves::plus [dict get $current $name] $saving -1}]]
-  if {[::port_leaves::worst $new] >= [::port_leaves::worst $old] || [tcl::mathfunc::min {*}$new] < -$::port_leaves::window} {
-    puts [format "port_leaves: far buffer %s keeps its input, ahead of %s its registers would lie within %.1f ps" \
-      [$far getName] [$parent getName] [::port_leaves::worst $new]]
+  set earliest [concat {*}[lmap name $under {::port_leaves::plus [dict get $current $name] $bound -1}]]
+  if {[::port_leaves::worst $new] >= [::port_leaves::worst $old]
+      || [tcl::mathfunc::min {*}$earliest] < -$::port_leaves::window} {
+    puts [format "port_leaves: far buffer %s keeps its input, ahead of %s its registers would lie within %.1f ps,\
+      and with no new wire as early as %.1f ps" [$far getName] [$parent getName] [::port_leaves::worst $new] \
+      [tcl::mathfunc::min {*}$earliest]]
     continue
   }
   dict set retaps [$far getName] [[$parent findITerm A] getNet]
