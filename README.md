@@ -184,8 +184,9 @@ Open (signoff/pending lists each with its figure):
 - our own check on the closing ECO's database that fails: the port
   registers' clock arrivals (44.2 ps from the mean at SS against 30 ps).
   The leaf ECO's clock edits (`port_leaves.tcl`) are the fourth attempt
-  at it, so far tried only on the rebuilt routed top before its ECOs,
-  on estimates (runs/prop_top/closure.rst, Leaf ECO). The tiles' registers lie 37 to 54 ps after the top's mean at SS, where
+  at it, so far tried only on the rebuilt routed top and on its first
+  ECO's round 0, on estimates, where they would leave 39.5 ps at FF
+  (runs/prop_top/closure.rst, Leaf ECO). The tiles' registers lie 37 to 54 ps after the top's mean at SS, where
   the specification puts them on it; flat timing passes in both modes
   at both corners, and the scan shift simulation passes all 37 chains;
 - the port budgets' reference register was picked before the
