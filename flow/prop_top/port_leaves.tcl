@@ -303,23 +303,25 @@ foreach pin $ports {
     [join [lmap value $arrival {format %+.1f $value}] /] [join $corners /] $nearest]
 }
 
-# FAR LEAVES
-# A late port register that found no leaf sits alone under a far buffer (clk_leaf_*) of cts_repair.tcl, or under a
-# repeater of the first ECO (clk_split_*). Such a buffer takes its input one level up the tree, ahead of the buffer
+# LATE LEAVES
+# A late port register that found no leaf mostly sits under a far buffer (clk_leaf_*) of cts_repair.tcl, or under a
+# repeater of the first ECO (clk_split_*). Its leaf buffer takes its input one level up the tree, ahead of the buffer
 # that drives it, which saves at least that buffer's delay, if its registers then lie nearer the mean and none too
-# early even with no wire to the far buffer. A far buffer whose net takes a moved register keeps its input.
+# early even with no wire to the leaf buffer. A leaf whose net takes a moved register keeps its input.
 set moving {}
 foreach move $moves {
   dict set moving [::port_leaves::pin_name [lindex $move 0]] 1
 }
 set retaps {}
+set tried {}
 foreach pin $ports {
   if {[tcl::mathfunc::max {*}[dict get $current $pin]] <= $::port_leaves::window} continue
   set net [[dict get $clock_iterms $pin] getNet]
   set far [::port_leaves::driver $net]
-  if {$far eq "" || ![string match clk_leaf_* [$far getName]] && ![string match clk_split_* [$far getName]]} continue
-  if {[dict exists $retaps [$far getName]] || [dict exists $targets [$net getName]]
+  if {$far eq "" || ![string match BUF* [[$far getMaster] getName]]} continue
+  if {[dict exists $tried [$far getName]] || [dict exists $targets [$net getName]]
       || [dict exists $padded_nets [$net getName]]} continue
+  dict set tried [$far getName] 1
   set parent [::port_leaves::driver [[$far findITerm A] getNet]]
   if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
   set times {}
@@ -346,7 +348,7 @@ foreach pin $ports {
   set earliest [concat {*}[lmap name $under {::port_leaves::plus [dict get $current $name] $bound -1}]]
   if {[::port_leaves::worst $new] >= [::port_leaves::worst $old]
       || [tcl::mathfunc::min {*}$earliest] < -$::port_leaves::window} {
-    puts [format "port_leaves: far buffer %s keeps its input, ahead of %s its registers would lie within %.1f ps,\
+    puts [format "port_leaves: leaf buffer %s keeps its input, ahead of %s its registers would lie within %.1f ps,\
       and with no new wire as early as %.1f ps" [$far getName] [$parent getName] [::port_leaves::worst $new] \
       [tcl::mathfunc::min {*}$earliest]]
     continue
@@ -355,7 +357,7 @@ foreach pin $ports {
   foreach name $under {
     dict set current $name [::port_leaves::plus [dict get $current $name] $saving -1]
   }
-  puts [format "port_leaves: far buffer %s takes its input ahead of %s, its %d registers from %.1f to %.1f ps" \
+  puts [format "port_leaves: leaf buffer %s takes its input ahead of %s, its %d registers from %.1f to %.1f ps" \
     [$far getName] [$parent getName] [llength $under] [::port_leaves::worst $old] [::port_leaves::worst $new]]
 }
 
@@ -378,7 +380,7 @@ foreach corner $corners index [lsearch -all $corners *] {
     (the mean moves [format %+.2f [lindex $drift $index]] ps)"
 }
 utl::info FLW 943 "port_leaves: [dict size $pads] leaves to pad with [tcl::mathop::+ 0 {*}[dict values $pads]] pads,\
-  [llength $moves] port registers to move to another leaf, [dict size $retaps] far buffers to take their input one\
+  [llength $moves] port registers to move to another leaf, [dict size $retaps] leaf buffers to take their input one\
   level up"
 
 # EDITS
@@ -429,5 +431,5 @@ if {![info exists ::env(PORT_LEAVES_DRY)]} {
   }
   global_connect
   utl::info FLW 944 "port_leaves: [tcl::mathop::+ 0 {*}[dict values $pads]] pads added, [llength $moves] port registers\
-    moved, [dict size $retaps] far buffers moved up, $removed emptied leaf buffers removed"
+    moved, [dict size $retaps] leaf buffers moved up, $removed emptied leaf buffers removed"
 }
