@@ -361,6 +361,57 @@ foreach pin $ports {
     [$far getName] [$parent getName] [llength $under] [::port_leaves::worst $old] [::port_leaves::worst $new]]
 }
 
+# LATE REGISTERS
+# A port register still late after the above, under a leaf buffer that keeps its input, takes its clock from that
+# buffer's input net itself, which saves it the buffer's delay and leaves the buffer's other registers where they
+# are. Its new wire is expected to join the net beside the buffer's input pin, near the register, so that it arrives
+# about the buffer's delay earlier; but the reroute may join it nearer the net's driver, so even at the driver's
+# output, with no wire at all, it may not lie too early.
+set retapped_nets {}
+dict for {name net} $retaps {
+  dict set retapped_nets [[[[$block findInst $name] findITerm Y] getNet] getName] 1
+}
+set lifted 0
+foreach pin $ports {
+  set values [dict get $current $pin]
+  if {[tcl::mathfunc::max {*}$values] <= $::port_leaves::window || [dict exists $moving $pin]} continue
+  set iterm [dict get $clock_iterms $pin]
+  set net [$iterm getNet]
+  if {[dict exists $padded_nets [$net getName]] || [dict exists $retapped_nets [$net getName]]} continue
+  set leaf [::port_leaves::driver $net]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  set ahead [[$leaf findITerm A] getNet]
+  if {$ahead eq "NULL"} continue
+  set source ""
+  foreach member [$ahead getITerms] {
+    if {[$member isOutputSignal]} {
+      set source [::port_leaves::pin_name $member]
+    }
+  }
+  if {$source eq ""} continue
+  set times {}
+  foreach name [list [$leaf getName]/A [$leaf getName]/Y $source] {
+    lappend times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  }
+  lassign $times in out start
+  set saving [lmap corner $corners {sta::time_sta_ui [expr {[dict get $out clk $corner] - [dict get $in clk $corner]}]}]
+  set bound [lmap corner $corners mean $means {expr {[sta::time_sta_ui [dict get $start clk $corner]] - $mean}}]
+  set new [::port_leaves::plus $values $saving -1]
+  if {[::port_leaves::worst $new] >= [::port_leaves::worst $values]
+      || [tcl::mathfunc::min {*}$bound] < -$::port_leaves::window} {
+    puts [format "port_leaves: %s stays under %s, ahead of it within %.1f ps, and with no new wire as early as %.1f\
+      ps" $pin [$leaf getName] [::port_leaves::worst $new] [tcl::mathfunc::min {*}$bound]]
+    continue
+  }
+  lappend moves [list $iterm $ahead]
+  dict set moving $pin 1
+  dict set current $pin $new
+  incr lifted
+  puts [format "port_leaves: %s takes its clock ahead of %s (%s ps, %s), from %.1f to %.1f ps" $pin [$leaf getName] \
+    [join [lmap value $new {format %+.1f $value}] /] [join $corners /] [::port_leaves::worst $values] \
+    [::port_leaves::worst $new]]
+}
+
 # PREDICTION
 # The mean moves with every register that moves, the non-port ones included.
 set count [llength $arrivals]
@@ -380,8 +431,8 @@ foreach corner $corners index [lsearch -all $corners *] {
     (the mean moves [format %+.2f [lindex $drift $index]] ps)"
 }
 utl::info FLW 943 "port_leaves: [dict size $pads] leaves to pad with [tcl::mathop::+ 0 {*}[dict values $pads]] pads,\
-  [llength $moves] port registers to move to another leaf, [dict size $retaps] leaf buffers to take their input one\
-  level up"
+  [llength $moves] port registers to move to another leaf ($lifted of them to the net ahead of their own leaf\
+  buffer), [dict size $retaps] leaf buffers to take their input one level up"
 
 # EDITS
 # PORT_LEAVES_DRY stops here, after the report.
