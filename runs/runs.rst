@@ -364,15 +364,20 @@ ECO.
      - `top closure run <prop_top/closure.rst>`_
    * - release rebuild
      - both levels from a clean checkout with an empty build directory
-       (tile, then the top on eight threads to detailed route)
+       (tile, then the top on eight threads to detailed route, its ECOs
+       on twelve threads in a second session from the same build
+       directory)
      - 121a5fb
      - tile to GDS and full sign-off (SIGNOFF PASS); top through
-       detailed route, fill and final; stopped in the first ECO's
-       round 0 when the session could not hold the ECOs
-     - +10.8 (tile, sign-off); -30.2 (top, the flow's report, SS)
-     - 0 (tile)
-     - +7.0 (tile, FF); -19.9 (top, the flow's report, SS)
+       detailed route, the first ECO (four rounds) and the closing ECO,
+       views, hand-off and full sign-off (SIGNOFF OPEN, only ir's ``tool:`` rows); own
+       checks on the final top
+     - +10.8 (tile, sign-off); +4.4 (top, sign-off, SS)
+     - 0
+     - +7.0 (tile, FF); +4.0 (top, sign-off, FF)
      - 0 (top global route)
-     - tile clean; top no router violation
-     - tile 4,368.46 um2 (sign-off); top not measured before its ECOs
+     - tile clean; top: no router violation, routing and lvs pass,
+       drc passes (441 of 2,204 windows)
+     - tile 4,368.46 um2 (sign-off); top 4,911.48 um2 (sign-off), 34,983
+       placed cells
      - `release rebuild <release.rst>`_

@@ -16,7 +16,9 @@ came out byte for byte as the one its committed abstracts name, with the
 same sign-off figures as run tile-route-1 (runs/signoff.csv).
 
 `prop_top` is not signed off, and only the drop analysis holds it back:
-its full `signoff` run gives SIGNOFF OPEN with ir as the one open check.
+its full `signoff` run gives SIGNOFF OPEN with ir as the one open check,
+both as first built and in the release rebuild from a clean checkout
+(release 1.0, below), which gave the same database figures.
 Its current design (run top-route-5: the RTL changed after freeze, the
 designed clock trunk with a tap per region, the edge bump columns; flow
 files of commit 924cf0c) came out of detailed routing with no violation
@@ -47,6 +49,34 @@ is listed in signoff/pending.
 The RTL was frozen at commit 1b3f144 (specification, opening section);
 the changes after it are listed there with the report lines that called
 for them.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its design and flow files are those of
+commit 121a5fb, from which the release rebuild ran: a clean checkout
+with an empty build directory, `make -k signoff` in its two halves,
+both levels to GDS with their ECOs, `signoff` on each level and our own
+checks (runs/release.rst). The commits after 121a5fb up to the tag
+change records and documents, add the top floorplan check, and define
+the leaf ECO stage (`make top-eco4`), which the release does not use.
+
+It contains the RTL of both levels, the benches, the reference model,
+the constraints, the flow scripts by level and stage, the tile's
+committed SS and FF abstracts, the specification, interface and
+integration notes, and the run records. `make handoff` on the rebuild
+collects the hand-off views of both levels (GDS, abstract LEF, Liberty
+at SS, TT and FF, netlist, SPEF, SDC); they are built, not committed.
+
+- `prop_tile`: SIGNOFF PASS, every figure of runs/signoff.csv the same,
+  and the final database byte for byte the committed abstracts' source.
+- `prop_top`: SIGNOFF OPEN, the recorded verdict: 28 checks pass and
+  only ir is open, on the drop's two `tool:` rows (1.89% VDD and 2.12%
+  VSS at the tiles' single current nodes), for which our own drop check
+  stands in and passes. It is not signed off. Every figure of
+  runs/signoff.csv came out the same.
+- Our own checks on the final top gave the recorded figures: port-register
+  clocks (44.2 ps at SS) and the tiles' first-cell slew (762 pins over
+  320 ps) fail as listed under the open items; the rest pass.
 
 ## Targets and measured results
 
@@ -131,9 +161,8 @@ Closed:
   been seen to fail on a bad input, flat timing on the real top;
 - the hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF, SDC), built from the databases of
-  tile-route-1 and of the closing ECO of top-route-5 (that build
-  directory was since lost with the machine, and the release rebuild
-  makes them again), the tile's SS and FF abstracts committed
+  tile-route-1 and of the closing ECO of top-route-5, and built again by
+  the release rebuild, the tile's SS and FF abstracts committed
   in flow/prop_tile/abstract with their accuracy against flat timing
   (optimistic for setup by up to 153 ps at SS, so the boundary is judged
   flat), the slice report (runs/prop_tile/slices.rst) and the
@@ -186,7 +215,11 @@ Open (signoff/pending lists each with its figure):
   The leaf ECO's clock edits (`port_leaves.tcl`) are the fourth attempt
   at it, so far tried only on the rebuilt routed top and on its first
   ECO's round 0, on estimates, where they would leave 39.5 ps at FF
-  (runs/prop_top/closure.rst, Leaf ECO). The tiles' registers lie 37 to 54 ps after the top's mean at SS, where
+  (runs/prop_top/closure.rst, Leaf ECO). What keeps FF late is the long
+  first-level wire of `clk_gated_13`, whose 13 leaf buffers' inputs
+  spread over 53.4 ps at SS along that one net, and the scan pipeline's
+  far buffers; leaf edits do not mend it, and a split of that net is the
+  fix it points to. The tiles' registers lie 37 to 54 ps after the top's mean at SS, where
   the specification puts them on it; flat timing passes in both modes
   at both corners, and the scan shift simulation passes all 37 chains;
 - the port budgets' reference register was picked before the
@@ -194,22 +227,10 @@ Open (signoff/pending lists each with its figure):
   so in the tile's hand-off SDC (the top's hand-off SDC and flat timing
   pick it after them, and so does the tile-pin ECO stage);
 - the three faults that a code review found in the closing ECO's
-  scripts are mended in the scripts; the fourth and closing ECO
-  databases were not rebuilt with them;
-- release 1.0 (runs/release.rst): earlier attempts of the clean
-  rebuild found and mended two faults of the Makefile (the tile's
-  sign-off before its views, the top reading the tile's stand-ins), and
-  their build directory was lost with the machine before the first
-  ECO ended. The rebuild was started again at 121a5fb from a clean
-  checkout with an empty build directory, as the two halves of
-  `make -k signoff`. The tile gave SIGNOFF PASS with every figure of
-  runs/signoff.csv unchanged and the committed abstracts' source
-  database byte for byte. The top repeated the recorded figures
-  through detailed route (no violation, 62 minutes on eight threads)
-  and into the first ECO's round 0, where it was stopped because the
-  ECOs could not end within the session. The ECOs, the top's sign-off
-  and the own checks on the final top are still to run. No release is
-  tagged.
+  scripts are mended in the scripts. The release rebuild ran the first
+  and closing ECO with the mended scripts and repeated every recorded
+  round, but no run has yet met a name already taken or a round started
+  by route markers alone, so the mended paths are not exercised;
 
 ## Building and testing
 
@@ -243,7 +264,8 @@ top-route-5 on eight threads; 39.3 GB in the closing ECO on twelve
 threads, `make top-eco2 TOP_ROUTE_CORES=12`), so only one runs at a time
 on a 48 GB machine; the whole
 rebuild of both levels to the routed top took about three and a half
-hours on 15 cores.
+hours on 15 cores, and in the release rebuild the top's first ECO took
+3 h 46 min (with other jobs beside it) and the closing ECO 59 min.
 
 ## Layout of the repository
 
