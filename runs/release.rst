@@ -202,6 +202,12 @@ the release built reads any of those files. The hand-off views are
 those in build/handoff of this rebuild. Nothing in this run needed a
 change to the design or the flow, and no figure moved.
 
+To show that the later commits change no stage's input, the rebuild's
+clone was then moved to 1276d4d (this record without this paragraph)
+and ``make tile-eco top-eco2`` was run in it: every stamp was checked
+again, no flow step ran, and the closing ECO's database kept its sha256
+(d78005dcb60619ad).
+
 Our own checks on the final top
 -------------------------------
 
