@@ -19,7 +19,10 @@ input port's path for hold and then repairs in rounds, and a closing ECO
 (commit e9ebbd6) on that database. A full sign-off run on the closing
 ECO's database passes every check but the static drop, whose two rows
 are faults of the analysis (``tool:`` rows); its open items are listed at
-the end. Unless a figure names an ECO, the figures below are still
+the end. Release 1.0 (tag ``v1.0``) rebuilt both levels from a clean
+checkout at 121a5fb: the tile and the closing ECO's top came out with
+the same sign-off verdicts and figures, and its ``make handoff`` gives
+the views that these notes describe (release record). Unless a figure names an ECO, the figures below are still
 those of the routed top before its ECOs, from sign-off at stage base
 (every layout check except ``drc`` and ``lvs``, without the bench
 checks) and from our own checks on that database; the ECOs changed the

@@ -124,6 +124,11 @@ after synthesis, most of them hold buffers and repair buffers
 
 Closed:
 
+- release 1.0 (tag `v1.0`, runs/release.rst): the clean rebuild of both
+  levels at 121a5fb through their ECOs, views, hand-off, full `signoff`
+  of each level and our own checks, with every recorded figure
+  repeated (tile SIGNOFF PASS, top SIGNOFF OPEN on the drop's `tool:`
+  rows only);
 - the specification (doc/plan.rst), the interface (doc/interface.rst) and
   the review table (doc/design_review.rst);
 - the bit-exact reference model with its vectors and error table (model/);
