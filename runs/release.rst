@@ -190,6 +190,17 @@ FF, 319.601 mW, 4,911.48 um2 of cells, 23,462 cells after synthesis,
 the csv does not hold, among them 34,983 placed cells, clock slew
 41.8 ps, port skew 44.7 ps and no drc or router violation.
 
+Duration
+--------
+
+Without the two stopped starts of the first ECO, the rebuild took
+7 h 55 min of wall time on 15 cores: 2 h 34 min from the empty build
+directory to the top's routed database (the tile's views, sign-off and
+checks beside it), 3 h 46 min for the first ECO (with the stage's
+parasitics sign-off run ahead of it, and probes and a CI check beside
+it), 59 min for the closing ECO, and 36 min for the views, the hand-off
+and the top's sign-off, with the own checks beside them.
+
 Release 1.0
 -----------
 
