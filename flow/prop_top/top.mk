@@ -225,7 +225,8 @@ $(TOP)/eco3.done: $(TOP)/eco3.sha256
 
 # LEAF ECO
 # eco.tcl once more, on the tile-pin ECO's database and with sign-off's parasitics of it, into the eco4 variant. Its
-# round 0 moves the port registers' clocks towards the registers' mean (port_leaves.tcl): pads ahead of the leaves
+# round 0 moves the port registers' clocks towards the registers' mean (port_leaves.tcl): a split of a long first-level
+# clock net above late port registers, timed at once on estimates and kept only if it helps, pads ahead of the leaves
 # that hold early port registers, and nearby leaves of the same gate for the rest. Up to two repair rounds follow
 # with the tile-pin ECO's settings, which also take the slew misses that the tile-pin ECO's last reroute left (in its
 # sign-off one cell pin at SS, 324.4 ps against 320 ps, and two of the tiles' first-cell pins in the flat top), within
