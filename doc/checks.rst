@@ -281,6 +281,22 @@ are the database's; M8 and M9 are raised to M7's value. It stands in
 for sign-off's figure at the tiles only; the drop over the top's own
 cells is sign-off's to judge, and the check reports it as a cross-check.
 
+Common clock path (report)
+--------------------------
+
+``make report-common-clock`` (``scripts/common_clock.tcl``) is a report,
+not a check: it has no limit and no failure case. It reads the final
+top's database and SPEF at SS in ``func``, with the tile's Liberty view,
+and takes the worst setup paths (200 by default, ``COMMON_PATHS``) from
+the SRAMs to the mux registers and from the mux registers to the tiles.
+For each it traces both clock pins up the tree to the clock port, finds
+the last net that the two share, and prints that net's latency as a
+share of the mean of the launch and capture clock latencies: the part
+of the clock path that 5% OCV does not derate on that path. At a tile the
+capture clock pin is the tile's pin, so the tile's own insertion delay,
+which OCV derates too, is not in that figure. A missing input, a path
+group with no path or a clock pin with no arrival stops it with an error.
+
 Failure cases
 -------------
 

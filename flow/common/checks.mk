@@ -25,7 +25,7 @@ CHECKS_TILE_VIEW_slow := $(CHECKS_TILE_VIEWS)/prop_tile_slow.lib
 CHECKS_TILE_VIEW_fast := $(CHECKS_TILE_VIEWS)/prop_tile_fast.lib
 CHECKS_CORNERS := slow fast
 
-.PHONY: checks checks-fails check-slvt check-slvt-tile check-slvt-top check-slvt-fails \
+.PHONY: checks checks-fails report-common-clock check-slvt check-slvt-tile check-slvt-top check-slvt-fails \
 	check-utilization check-utilization-tile check-utilization-top check-utilization-fails \
 	check-port-clocks check-port-clocks-tile check-port-clocks-top check-port-clocks-fails \
 	check-flat-timing check-flat-timing-fails check-flat-slew check-flat-slew-fails check-ir-top check-ir-top-fails \
@@ -108,6 +108,14 @@ $(addprefix check-port-clocks-top-,$(CHECKS_CORNERS)): check-port-clocks-top-%:
 	  PORT_SDC=flow/prop_top/prop_top.sdc PORT_CORNER=$* \
 	  PORT_LIBS='$(CHECKS_KIT_$*) $(CHECKS_SRAM_LIBS) $(CHECKS_TILE_VIEW_$*)' \
 	  $(CHECKS_OPENROAD) scripts/port_clocks.tcl | tee $(CHECKS_BUILD)/port_clocks_top_$*.log
+
+# COMMON CLOCK PATH (a report, not a check): the share of the clock latency that launch and capture share on the
+# top's SRAM-to-mux and mux-to-tile paths, at SS on the final top.
+report-common-clock:
+	mkdir -p $(CHECKS_BUILD)
+	COMMON_ODB=$(CHECKS_TOP_FINAL)/6_final.odb COMMON_SPEF=$(CHECKS_TOP_FINAL)/6_final.spef \
+	  COMMON_SDC=flow/prop_top/prop_top.sdc COMMON_LIBS='$(CHECKS_KIT_slow) $(CHECKS_SRAM_LIBS) $(CHECKS_TILE_VIEW_slow)' \
+	  $(CHECKS_OPENROAD) scripts/common_clock.tcl | tee $(CHECKS_BUILD)/common_clock.log
 
 # The check must fail on the final tile with the two clock buffers nearest to adv_q swapped to slow hold buffers.
 check-port-clocks-fails:
