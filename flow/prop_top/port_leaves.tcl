@@ -170,8 +170,11 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
 # mends that. Such a net is split: the loads in its later half move to a new buffer of the net's driver's master,
 # placed among them and fed from the net ahead of that driver, so that the long wire carries one load instead of
 # several. The split is timed at once, with placement estimates for the nets that it changed and sign-off's
-# extraction for the rest, and kept only if the port registers below the net come nearer the mean and none elsewhere
-# goes further off than the worst before. PORT_LEAVES_DRY skips this section, which edits to measure.
+# extraction for the rest, and kept only if the port registers below the net come nearer the mean and the others stay
+# inside the window or within others_slack of their worst before (the mean moves with the split: on the tile-pin ECO's
+# database a first version, which allowed no growth at all, refused a split that took the net's two port registers
+# from 34.6 to 6.6 ps because the worst elsewhere moved by less than 0.1 ps). PORT_LEAVES_DRY skips this section,
+# which edits to measure.
 namespace eval ::port_leaves {
   variable split_spread 20.0
   variable split_least 4
@@ -370,7 +373,11 @@ if {![info exists ::env(PORT_LEAVES_DRY)]} {
       registers from %.1f ps (%s) to %.1f ps (%s), all port registers from %.1f to %.1f ps" [llength $far] \
       [llength $loads] $spread [$buffer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$ahead getName] \
       [llength $below_ports] $before_local [lindex $spans 0] $after_local [lindex $spans 1] $before_all $after_all]
-    if {$after_local < $before_local && $after_all <= $before_all} {
+    set others [::port_leaves::others $port_pins $below_ports]
+    set others_now [::port_leaves::ports_worst $current $others]
+    set others_then [::port_leaves::ports_worst $after $others]
+    if {$after_local < $before_local
+        && $others_then <= max($others_now + $::port_leaves::others_slack, $::port_leaves::window)} {
       puts "port_leaves: [$first_net getName] split, $summary"
       set current $after
       lappend stale [$ahead getName] [$first_net getName] [$net getName]
