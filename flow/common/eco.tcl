@@ -113,7 +113,30 @@ proc net_pins {net} {
 }
 
 # Detailed routing of an ECO can stop with DRT-1231 (a pin without access point) on a net that was not touched.
-# The nets that the message names lose their wires too, and routing runs again, at most three times.
+# The nets that the message names lose their wires too, and routing runs again, at most three times. The error that
+# detailed_route raises carries the code alone ("DRT-1231" in the leaf ECO's first run, whose router named
+# u_mux.mux_zst_q[345]/SE only in its log), so the pins are read back from the stage's log, after a second for the log
+# to catch up.
+proc eco_access_pins {} {
+  set pins {}
+  if {![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)]} {
+    return $pins
+  }
+  set path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {![file readable $path]} {
+    return $pins
+  }
+  after 1000
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
 proc eco_named_nets {block message} {
   set named {}
   foreach token [regexp -all -inline {[^\s,;:'"()]+} $message] {
@@ -298,7 +321,7 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
     if {$attempt > 3 || ![string match "*DRT-1231*" $message]} {
       error $message
     }
-    set named [eco_named_nets $block $message]
+    set named [eco_named_nets $block "$message [join [eco_access_pins] { }]"]
     if {![dict size $named]} {
       error "eco: DRT-1231 names no net of the design: $message"
     }
