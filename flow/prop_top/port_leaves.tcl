@@ -1,7 +1,10 @@
 # After the closing ECO the early port registers sat under leaves that hold only early port registers, and the late
 # ones alone at the ends of far leaves (closure record, Every port register off the mean, by leaf), so the edits here
 # work leaf by leaf; a long first-level net above late ones is split first. The round's extraction times them.
-# PORT_LEAVES_DEBUG prints each split's nets and its new buffer's arrivals.
+# PORT_LEAVES_DEBUG prints each split's nets and its new buffer's arrivals. The ECO sources this script in the scope of
+# its rounds, so no variable here may take a name that the round uses: the leaf ECO's third start ended after round 0
+# with "can't use non-numeric string as operand of -", since the late-register section had set start, which holds the
+# round's start time, to a dict of arrivals.
 
 namespace eval ::port_leaves {
   variable window 25.0
@@ -671,9 +674,11 @@ foreach pin $ports {
   foreach name [list [$leaf getName]/A [$leaf getName]/Y $source] {
     lappend times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
   }
-  lassign $times in out start
+  lassign $times in out driver_arrival
   set saving [lmap corner $corners {sta::time_sta_ui [expr {[dict get $out clk $corner] - [dict get $in clk $corner]}]}]
-  set bound [lmap corner $corners mean $means {expr {[sta::time_sta_ui [dict get $start clk $corner]] - $mean}}]
+  set bound [lmap corner $corners mean $means {
+    expr {[sta::time_sta_ui [dict get $driver_arrival clk $corner]] - $mean}
+  }]
   set new [::port_leaves::plus $values $saving -1]
   if {$::port_leaves::timed && [::port_leaves::worst $new] < [::port_leaves::worst $values]} {
     set names [lsort -unique [concat [list $pin] [::port_leaves::below $net $current]]]
