@@ -381,3 +381,35 @@ ECO.
      - tile 4,368.46 um2 (sign-off); top 4,911.48 um2 (sign-off), 34,983
        placed cells
      - `release rebuild <release.rst>`_
+   * - top-route-5 tile-pin ECO, again
+     - prop_top, the tile-pin ECO built again in the release rebuild's
+       build directory from the closing ECO's database (twelve threads)
+     - 79ef6b2
+     - ECO written after round 3 (36, 40 and 36 minutes), GDS; its
+       rounds repeated the recorded ones line for line
+     - +43.4 (the flow's report, SS)
+     - 0
+     - +1.8 (the flow's report, FF)
+     - 0
+     - no marker left; 3 pins over 315 ps in the stage's last count
+     - as recorded (35,947 cells)
+     - `top closure run <prop_top/closure.rst>`_
+   * - top-route-5 leaf ECO
+     - prop_top, the tile-pin ECO's database through the leaf ECO:
+       split of a first-level clock net, pads and moves of the port
+       registers' leaves, then repair rounds (twelve threads); three
+       starts, the third by hand
+     - fc30b1a, 324385d, 6fc030c
+     - first start stopped in round 0 (split refused); second ended in
+       round 0's detailed route on DRT-1231 (handler named no net);
+       third routed round 0 again after DRT-1231 and ended after its
+       extraction on a variable shared with the round; no repair round,
+       no final database, no sign-off
+     - -17.3 (round 0 extraction, 1 endpoint)
+     - not read
+     - -19.6 (round 0, 74 endpoints)
+     - 0
+     - 52 router markers after round 0, 46 slew pins; port-register
+       clocks 33.6 ps at SS, 34.4 ps at FF (own check)
+     - 35,947 cells before it; round 0 added 33 and removed 3
+     - `top closure run <prop_top/closure.rst>`_

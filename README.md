@@ -42,7 +42,11 @@ which the analysis draws a tile's whole current: these are `tool:` rows,
 the top's own cells read 1.09% and 1.24% in the same run, and our own
 check with the tiles' current spread over their pins stands in
 (`make check-ir-top`). Each open item, our own checks' misses included,
-is listed in signoff/pending.
+is listed in signoff/pending. The latest work, a leaf ECO on the
+tile-pin ECO's database (commits fc30b1a to 5a47047), reached only its
+round 0 (port-register clocks 33.6 ps at SS, 34.4 ps at FF, unrepaired
+timing) and is not signed off; the closing ECO's database stays the
+signed-off one.
 
 ![prop_top routed (run top-route-5 after its closing ECO)](runs/prop_top/routed.png)
 
@@ -96,7 +100,7 @@ with its commit. Placement and global-route figures use estimated wires.
 | tile utilization | 58% at start | 57.8% at the floorplan, 61.9% routed (own script) | tile-route-1 |
 | top utilization | 50% | 50.1% at the floorplan, 50.6% after the closing ECO, core 372.2 x 570.8 um (own script) | top-route-5 eco2, e9ebbd6 |
 | SLVT share | at most 28% a level | tile 4.0%, top 11.5% after the fourth ECO and after the closing ECO (own script) | tile-route-1; top-route-5 eco2, e9ebbd6 |
-| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the closing ECO 44.2 ps at SS, 40.7 ps at FF (fail against 30 ps; sign-off's 50 ps port-skew window passes at SS, TT and FF, 44.7 ps), hclk within 15.6 ps; the tiles' registers 37 to 54 ps after the top's mean at SS (own probe); fourth ECO 44.7 and 40.0 ps; before the ECOs 68.7 ps at SS, 55.3 ps at FF; top-route-3: 182.4 ps at SS | tile-route-1; top-route-5 eco2, e9ebbd6 |
+| port-register clocks | within 30 ps of the mean | tile 22.8 ps at SS, 15.5 ps at FF; top clk after the closing ECO 44.2 ps at SS, 40.7 ps at FF (fail against 30 ps; after the leaf ECO's round 0 on the tile-pin ECO's database, routed and extracted but not repaired, 33.6 ps at SS and 34.4 ps at FF, leaf ECO by hand at 6fc030c; sign-off's 50 ps port-skew window passes at SS, TT and FF, 44.7 ps), hclk within 15.6 ps; the tiles' registers 37 to 54 ps after the top's mean at SS (own probe); fourth ECO 44.7 and 40.0 ps; before the ECOs 68.7 ps at SS, 55.3 ps at FF; top-route-3: 182.4 ps at SS | tile-route-1; top-route-5 eco2, e9ebbd6 |
 | slice registers | 95% within 1 um of their sites | 100% (4,687 of 4,687) routed, in all 33 stages, worst displacement 0.000 um; the report fails at 86.6% with stage s04 moved 2 um (runs/prop_tile/slices.rst) | tile-route-1 |
 | static IR drop | 0.4% tile, 1.6% top | tile 0.39%; top after the closing ECO (full sign-off): 1.89% VDD, 2.12% VSS, both at a tile's single current node (`tool:` rows), over the top's own cells 1.09% VDD and 1.24% VSS (the same after the third and fourth ECO); own check with the tiles spread, on the closing ECO's database (pass): 0.68% VDD and 0.62% VSS at the tiles, 1.09% and 1.24% over the top's cells; through the hierarchy 1.07% VDD and 1.01% VSS against 2% | tile-route-1; top-route-5 eco2, e9ebbd6 |
 | routing, DRC, LVS | clean | tile clean; top after the closing ECO: routing, drc (441 of 2,204 windows) and lvs pass; the fourth ECO left 3 M2 spacing markers at upright block edges, the third 4 M9.L.1 drc markers at the grid's widened strap ends; top-route-5 before its ECOs passed sign-off's routing check; top-route-3 clean (sign-off routing, drc, lvs) | tile-route-1; top-route-5 eco2, e9ebbd6; top-route-3 |
@@ -188,7 +192,13 @@ Closed:
   6 slew pins, and through a closing round on its database (commit
   e9ebbd6) with V2 keep-outs at the blocks' upright edges and repeaters
   on the routes round a block, after which sign-off passes everything
-  but the drop's `tool:` rows.
+  but the drop's `tool:` rows;
+- the share of the common clock path on the SRAM-to-mux and mux-to-tile
+  paths (`make report-common-clock`, a report without a limit; closure
+  record, Common clock path): on the closing ECO's database the two
+  clock paths part at the mux zone's trunk tap (98.7 ps at SS), so they
+  share 22 to 24% of their latency from SRAM to mux and a median of 25.5%
+  from mux to tile pin, and OCV derates the rest.
 
 Open (signoff/pending lists each with its figure):
 
@@ -212,21 +222,28 @@ Open (signoff/pending lists each with its figure):
   round is the fix. The leaf ECO (`make top-eco4`, on the tile-pin
   ECO's database) gives it two repair rounds with the tile-pin ECO's
   settings, after clock edits that move the port registers' clocks
-  towards the registers' mean (`port_leaves.tcl`). It has not run yet;
+  towards the registers' mean (`port_leaves.tcl`). Its run ended after
+  round 0 (below), so its repair rounds have not run;
 - hold buffers stay far above the 1,000 aimed at (2,873 named hold
   buffers after the closing ECO);
 - our own check on the closing ECO's database that fails: the port
   registers' clock arrivals (44.2 ps from the mean at SS against 30 ps).
-  The leaf ECO's clock edits (`port_leaves.tcl`) are the fourth attempt
-  at it, so far tried only on the rebuilt routed top and on its first
-  ECO's round 0, on estimates, where they would leave 39.5 ps at FF
-  (runs/prop_top/closure.rst, Leaf ECO). What keeps FF late is the long
-  first-level wire of `clk_gated_13`, whose 13 leaf buffers' inputs
-  spread over 53.4 ps at SS along that one net, and the scan pipeline's
-  far buffers; leaf edits do not mend it, and a split of that net is the
-  fix it points to. The tiles' registers lie 37 to 54 ps after the top's mean at SS, where
-  the specification puts them on it; flat timing passes in both modes
-  at both corners, and the scan shift simulation passes all 37 chains;
+  The leaf ECO (`port_leaves.tcl`, runs/prop_top/closure.rst, Leaf ECO
+  with first-level splits and timed edits, The leaf ECO's runs) now
+  splits the long first-level net of `clk_gated_13` and times each
+  retap and lift on estimates before it keeps it. Run by hand on the
+  tile-pin ECO's database (commit 6fc030c; make would first rebuild the
+  three ECO stages before it, since `eco.tcl` changed), its round 0
+  routed and extracted reads 33.6 ps at SS and 34.4 ps at FF, against
+  43.4 and 41.3 ps before. The stage then ended on a variable that the
+  script shared with the ECO round (mended in 5a47047), before any
+  repair round, so that database is unfinished and not signed off, and
+  this fifth attempt misses 30 ps too. Probes of the earlier attempt had
+  timed the changed clock nets with no wires at all, not on estimates
+  as recorded; the record says so. The tiles' registers lie 37 to 54 ps
+  after the top's mean at SS, where the specification puts them on it;
+  flat timing passes in both modes at both corners, and the scan shift
+  simulation passes all 37 chains;
 - the port budgets' reference register was picked before the
   parasitics in the top's fourth and closing ECOs and is still picked
   so in the tile's hand-off SDC (the top's hand-off SDC and flat timing
@@ -235,7 +252,11 @@ Open (signoff/pending lists each with its figure):
   scripts are mended in the scripts. The release rebuild ran the first
   and closing ECO with the mended scripts and repeated every recorded
   round, but no run has yet met a name already taken or a round started
-  by route markers alone, so the mended paths are not exercised;
+  by route markers alone, so the mended paths are not exercised. A
+  fourth fault met a run: the handler for a pin without access point
+  (DRT-1231) looked for the net in the router's error, which holds the
+  code alone; it now reads the pin from the stage's log (commit 6fc030c),
+  and in the leaf ECO's run it took net29994 and routed again;
 
 ## Building and testing
 
@@ -259,7 +280,9 @@ their inputs changes.
 Flow targets run by level and stage (`make tile-eco`, `make tile-views`,
 `make top-route`, `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco4`,
 `make top-views`; see the Makefile). The signed-off top is the closing
-ECO's (`top-eco2`).
+ECO's (`top-eco2`). Since commit 6fc030c changed `eco.tcl`, which the
+top's four ECO stages stamp, a build directory made before it builds
+the first, closing and tile-pin ECO again before the leaf ECO.
 `make handoff` collects the hand-off views of both levels (GDS, abstract
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in build/handoff,
 and `make -k signoff` rebuilds every level from a clean checkout and runs
