@@ -166,15 +166,13 @@ start and end points. The ten worst paths of each kind go to
 slack, on a driver with loads but without parasitics, and on a register
 whose active clock edge has no arrival.
 
-That last rule matters in shift mode. With ``scan_en`` held at 1 by case
-analysis, the timer drops the unconditional CLK to GCLK arcs of the
-ICGx1_ASAP7_75t_R clock gate, whose conditional arcs are for the
-falling edge only. Every register behind a clock gate then has no rising
-clock edge, and none of its paths is timed. On the final tile alone in
-shift mode at FF, 4,692 of its 4,694 registers have no clock edge.
-So in shift mode the session frees ``scan_en``, holds the scan flops'
-SE pins at 1 instead and leaves the gates' test enable free, and every
-register then has its rising edge.
+That last rule matters in shift mode. With a constant of 1 on its test
+enable, the ICGx1_ASAP7_75t_R clock gate loses its unconditional CLK to
+GCLK arcs in the timer, and its conditional arcs are for the falling edge
+only. Every register behind the gate then has no rising clock edge, and
+none of its paths is timed. Both levels' SDCs therefore hold the scan
+flops' SE pins at 1 in shift mode and leave ``scan_en``, and with it the
+gates' test enable, free. The session reads them as they are.
 
 Flat timing does not replace the levels' own sign-off. It checks no
 slew, capacitance or fanout, no unconstrained endpoint and no

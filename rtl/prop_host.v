@@ -27,6 +27,18 @@ module prop_host (
   input         engine_done
 );
 
+  // AHB-LITE RESET
+  // AHB-Lite may assert ahb_hresetn at any time and deasserts it on an hclk
+  // edge. The hclk logic takes the assertion only through hresetn_q, so that
+  // every flop sees it on the same edge, and the deassertion from the pin, so
+  // that a transfer in the first cycle after the reset completes.
+  reg  hresetn_q;
+  wire hresetn_hclk = ahb_hresetn | hresetn_q;
+
+  always @(posedge hclk) begin
+    hresetn_q <= ahb_hresetn;
+  end
+
   // RESET SYNCHRONIZERS
   wire rst_n_hclk;
   wire hresetn_clk;
@@ -65,7 +77,8 @@ module prop_host (
 
   prop_host_regs u_regs (
     .hclk             (hclk),
-    .ahb_hresetn      (ahb_hresetn),
+    .hresetn          (hresetn_hclk),
+    .hresetn_q        (hresetn_q),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -100,7 +113,7 @@ module prop_host (
 
   prop_host_hclk_side u_hclk_side (
     .hclk             (hclk),
-    .ahb_hresetn      (ahb_hresetn),
+    .hresetn          (hresetn_hclk),
     .rst_n_hclk       (rst_n_hclk),
     .nplanes          (nplanes),
     .grad_thr         (grad_thr),

@@ -1,7 +1,7 @@
 // hclk half of the configuration and status handshakes.
 module prop_host_hclk_side (
   input         hclk,
-  input         ahb_hresetn,
+  input         hresetn,             // ahb_hresetn, asserted through a register
   input         rst_n_hclk,          // rst_n synchronized to hclk
   input  [11:0] nplanes,
   input  [15:0] grad_thr,
@@ -24,7 +24,7 @@ module prop_host_hclk_side (
   // RESET AND HOLD
   // Either reset blocks the handshakes at once. The toggles are cleared two
   // cycles later, so that clk sees the reset before it could see a toggle move.
-  wire      handshake_reset = ~ahb_hresetn | ~rst_n_hclk;
+  wire      handshake_reset = ~hresetn | ~rst_n_hclk;
   reg [1:0] reset_delay_q;
 
   always @(posedge hclk) begin
@@ -129,7 +129,7 @@ module prop_host_hclk_side (
 
   // OUTPUTS
   assign start_pending = start_request_q | (in_flight & held_start_q);
-  assign config_pending = dirty_q | in_flight;
+  assign config_pending = dirty_q | start_request_q | in_flight;
   assign busy = busy_q;
   assign sweeps_done = count_q;
   assign sweep_done_event = report_q & (count_q != count_before_q);

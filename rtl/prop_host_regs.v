@@ -1,7 +1,8 @@
 // AHB-Lite slave and register file of the host block.
 module prop_host_regs (
   input         hclk,
-  input         ahb_hresetn,
+  input         hresetn,           // ahb_hresetn, asserted through hresetn_q
+  input         hresetn_q,         // ahb_hresetn, registered
   input         ahb_hsel,
   input  [7:0]  ahb_haddr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -62,7 +63,7 @@ module prop_host_regs (
   wire refused = ~mapped | ctrl_refused | status_refused;
 
   always @(posedge hclk) begin
-    if (!ahb_hresetn) begin
+    if (!hresetn) begin
       write_q <= 1'b0;
       read_q <= 1'b0;
       error_first_q <= 1'b0;
@@ -92,7 +93,7 @@ module prop_host_regs (
   wire clear_irq = write_q & (addr_q == ADDR_IRQ_STATUS) & ahb_hwdata[0];
 
   always @(posedge hclk) begin
-    if (!ahb_hresetn) begin
+    if (!hresetn) begin
       nplanes_q <= 12'd15;
       grad_thr_q <= 16'd0;
       irq_enable_q <= 1'b0;
@@ -108,7 +109,7 @@ module prop_host_regs (
 
   // A new SWEEP_DONE wins over a clear in the same cycle.
   always @(posedge hclk) begin
-    if (!ahb_hresetn)
+    if (!hresetn)
       irq_status_q <= 1'b0;
     else if (sweep_done_event)
       irq_status_q <= 1'b1;
@@ -137,8 +138,10 @@ module prop_host_regs (
   end
 
   assign ahb_hrdata = read_q ? read_data : 32'd0;
-  assign ahb_hreadyout = hreadyout_q;
+  // From the first hclk edge of ahb_hresetn, a cycle before its registers
+  // are cleared, ahb_irq is 0 and HREADYOUT high.
+  assign ahb_hreadyout = hreadyout_q | ~hresetn_q;
   assign ahb_hresp = hresp_q;
-  assign ahb_irq = irq_status_q & irq_enable_q;
+  assign ahb_irq = irq_status_q & irq_enable_q & hresetn_q;
 
 endmodule

@@ -58,16 +58,6 @@ if {[llength $unlinked]} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
-# SHIFT MODE
-# The SDC holds scan_en at 1 in shift mode, and a constant on a clock gate's test enable stops the gate's rising
-# edge in the timer, which would leave every register behind a gate untimed. Here the constant moves to the scan
-# flops' SE pins, and the gates' test enable is left free, so that their clocks pass as they do in shift.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  puts "flat_timing: shift mode holds SE at 1 on [llength $scan_flops] scan flops"
-}
 read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)

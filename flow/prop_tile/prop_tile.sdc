@@ -31,8 +31,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # Functional mode holds shift off, so the flops take D and the clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
   } else {
-    # Shift mode holds shift on, so the flops take SI and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode holds the scan flops' SE pins at 1, so the flops take SI. scan_en itself stays free: a constant on a
+    # clock gate's test enable stops the gate's rising edge in the timer and would leave every register behind the
+    # gate untimed, so the gates' test enable is timed as an input instead.
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
   }
 }
 

@@ -40,8 +40,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # Functional mode holds shift off, so flops take D and clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
   } else {
-    # Shift mode holds shift on, so flops take SI and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode holds the scan flops' SE pins at 1, so flops take SI. scan_en itself stays free: a constant on a
+    # clock gate's test enable stops the gate's rising edge in the timer and would leave every register behind the
+    # gate untimed, so the gates' test enable is timed as an input instead.
+    # The synthesized netlist has no scan flops yet, and its flops take D in either mode.
+    set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+    if {[llength $scan_flops]} {
+      set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    }
   }
 }
 
