@@ -75,7 +75,9 @@ run that carries it; they too were found after that run had started.
      - With ``ahb_hresetn`` through a synchronizer, a transfer in the first
        cycle after release met an internal reset and was lost with OKAY.
      - medium
-     - ``ahb_hresetn`` is used directly and timed as an AHB-Lite input.
+     - The deassertion of ``ahb_hresetn`` is taken from the pin and timed
+       as an AHB-Lite input. Its assertion acts through one register, so
+       every hclk flop sees it on the same edge.
      - top bench ``resets`` (access in the first cycle after each reset)
    * - R7
      - A plane-buffer column draws about 1.5 W/mm2, and single-point feeds
@@ -138,9 +140,11 @@ run that carries it; they too were found after that run had started.
        toggle, and the toggle could reach clk before the reset did, which
        is a false request.
      - high
-     - When a reset is asserted, new requests stop at once but the toggle
-       and held data stay for two more cycles. The minimum reset lengths
-       include these cycles.
+     - When a reset is seen, new requests stop on that edge but the toggle
+       and held data stay for two more cycles. ``ahb_hresetn`` is seen
+       through one register, so every flop that a transfer start loads
+       sees it on the same edge. The minimum reset lengths include these
+       cycles.
      - top bench ``reset_sweep`` (in RTL simulation, which has no path
        delays), crossing bounds in the constraints, and ``make test-race``
        with a synchronizer model that resolves a cycle late

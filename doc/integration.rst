@@ -364,9 +364,13 @@ with 10 fF, so the chip's drivers and loads must be no worse.
 ``ahb_hresetn`` also reaches a synchronizer into ``clk`` and is bounded
 there to 2.0 ns in ``func``, its AHB-Lite budget plus one ``clk`` cycle.
 
-``scan_en`` is held by case analysis in both modes at sign-off and is a
-false path in the hand-off SDC. None of its paths is timed, so the chip
-must switch it only while the clocks are stopped.
+In ``func`` sign-off holds ``scan_en`` at 0 by case analysis. In
+``shift`` it holds the scan flops' SE pins at 1 and leaves ``scan_en``
+free, because a constant on a clock gate's test enable stops the gate's
+rising edge in the timer and would leave every register behind the gate
+untimed. ``scan_en`` is then timed only into the gates' test enable,
+with its 3.0 ns budget. The hand-off SDC makes it a false path, so the
+chip must switch it only while the clocks are stopped.
 
 The tile's own budgets, for the tile's views, are 650 ps in and 700 ps
 out in ``func`` and 3.0 ns each way in ``shift``, counted from the tile's
@@ -401,9 +405,10 @@ interface, Resets).
      - 8 ``hclk`` cycles
      - Clears the AHB-Lite registers, ``IRQ_STATUS`` and the hclk half of
        both handshakes. A running or queued sweep goes on and
-       ``SWEEPS_DONE`` keeps counting. ``ahb_irq`` is 0 from the first
-       ``hclk`` edge of the reset, and a transfer may start in the first
-       ``hclk`` cycle after it.
+       ``SWEEPS_DONE`` keeps counting. It may be asserted at any time.
+       ``ahb_irq`` is 0 and ``ahb_hreadyout`` 1 from the first ``hclk``
+       edge that samples it, the registers are cleared on the next, and
+       a transfer may start in the first ``hclk`` cycle after it.
 
 After either reset, ``STATUS.CFG_PENDING`` reads 1 until ``clk`` has taken
 the configuration again, and ``STATUS`` is correct once it is 0.
@@ -638,9 +643,11 @@ its last full sign-off run judged.
        the built tree and without the port driving cell
      - the chip's block budgets and timing of the level alone
 
-The ``shift`` constraints are not in the hand-off SDC. They are
-``flow/prop_top/prop_top.sdc`` read with ``SIGNOFF_MODE`` set to
-``shift``.
+The ``shift`` constraints are not in the hand-off SDC. They are each
+level's SDC (``flow/prop_top/prop_top.sdc``,
+``flow/prop_tile/prop_tile.sdc``) read with ``SIGNOFF_MODE`` set to
+``shift``, which holds the scan flops' SE pins at 1 and leaves
+``scan_en`` free.
 
 Accuracy of the tile's timing views
 -----------------------------------

@@ -84,10 +84,11 @@ Top ports
      - 
      - scan chains: 4t+j is chain j of tile t, 32..35 the top's clk chains, 36 its hclk chain
 
-In functional mode ``scan_en`` is 0. The RTL ties ``scan_out`` low; the
-chains are stitched after synthesis.
-Each tile chain passes one register at the top on its way in and one on
-its way out, so at the top pins it is two flops longer than in the tile.
+In functional mode ``scan_en`` is 0. The chains are stitched after
+synthesis. The RTL ties the tile's ``scan_out`` low. Each tile chain
+passes two registers at the top on its way in and two on its way out, so
+at the top pins it is four flops longer than in the tile, and in the RTL
+the top's ``scan_out`` is 0 from the second ``clk`` edge.
 
 Stream formats
 --------------
@@ -228,7 +229,9 @@ ERROR in two cycles, as AHB-Lite requires. Only 32-bit accesses at
 word-aligned addresses are supported. Any other size, a misaligned
 address or an unmapped address gives ERROR and changes nothing. A write
 to a read-only register is ignored and answers OKAY. Every response is
-decided in the address phase.
+decided in the address phase. A read returns the value of every earlier
+write, so a read right behind a write of the same register returns the
+new value.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +298,10 @@ Requests that meet
   and queues nothing, whatever its data, so no START is ever lost
   silently. The START of a write still in its data phase counts as
   pending, so two back-to-back STARTs give OKAY and then ERROR.
-- The clk side runs one sweep and holds one more queued. A START that
-  arrives while the queue is full is not acknowledged until the queue has
-  room, and ``START_PENDING`` stays 1 until then.
+- The clk side holds the engine's two sweeps and one more in a one-entry
+  queue. A START that arrives while that entry is full is not
+  acknowledged until the engine takes it, and ``START_PENDING`` stays 1
+  until then.
 - clk acknowledges a START in the same status transfer that reports its
   ``BUSY``, so ``STATUS`` never shows ``BUSY`` 0 with ``START_PENDING`` 0
   while that sweep is queued or running.
@@ -319,8 +323,13 @@ Requests that meet
 Resets
 ------
 
-Both resets act synchronously inside the design. Each reset alone and both
-together must be held for at least the minimum length below. The
+Both resets act synchronously inside the design. ``ahb_hresetn`` may be
+asserted at any time and must be deasserted on an hclk edge. The register
+block acts on it from the first hclk edge that samples it low, when
+``ahb_irq`` falls to 0 and ``ahb_hreadyout`` is held at 1, and clears its
+registers and the hclk half of both handshakes on the next edge. Each
+reset alone and both together must be held for at least the minimum
+length below. The
 handshakes between the clocks alone need 17 clk cycles of ``rst_n`` and
 5 hclk cycles of ``ahb_hresetn``, including the two cycles for which each
 side holds its toggles (specification, Crossings).
@@ -353,8 +362,11 @@ What each reset does at the ports:
   until ``rst_n`` has been high for three edges (four with a late
   capture), they are 0.
 - While the clk domain is in reset, a write to ``CTRL`` and a read of
-  ``STATUS`` answer ERROR. ``ID``, ``NPLANES``, ``GRAD_THR``,
-  ``IRQ_ENABLE`` and ``IRQ_STATUS`` are still served.
+  ``STATUS`` answer ERROR. This holds for an address phase that ends on
+  the third hclk edge after ``rst_n`` falls or later, up to the second
+  hclk edge after it rises, each one edge later with a late capture.
+  ``ID``, ``NPLANES``, ``GRAD_THR``, ``IRQ_ENABLE`` and ``IRQ_STATUS`` are
+  still served.
 - After either reset ends, the hclk side sends ``NPLANES`` and
   ``GRAD_THR`` to clk again, and the clk side sends its status again.
   ``STATUS.CFG_PENDING`` is 1 in the first access after the reset and
@@ -362,14 +374,19 @@ What each reset does at the ports:
   once it is 0. A START written meanwhile is accepted and travels with
   the first transfer that has not yet started.
 - The first status after either reset never sets ``SWEEP_DONE``, so a
-  sweep that ends while a reset is in progress raises no interrupt.
+  sweep that ends while a reset is in progress raises no interrupt. It
+  carries every sweep whose last result beat is accepted up to the third
+  clk edge after the reset ends (fourth with a late capture), and a sweep
+  that ends less than 30 ns before ``rst_n`` falls may raise no
+  ``SWEEP_DONE`` either.
 - ``rst_n`` alone cancels the running and the queued sweep and a START in
   flight. After it, ``STATUS`` reads ``BUSY`` 0, ``START_PENDING`` 0 and
   ``SWEEPS_DONE`` 0. The AHB-Lite registers keep their values.
 - ``ahb_hresetn`` alone does not stop a running or queued sweep, and
   ``SWEEPS_DONE`` keeps counting. A START whose transfer is in flight
   when the reset is asserted may or may not be queued, and ``BUSY``
-  shows which once ``CFG_PENDING`` is 0. ``ahb_irq`` is 0 from the first
-  hclk edge of the reset.
+  shows which once ``CFG_PENDING`` is 0 and ``SWEEPS_DONE`` counts every
+  sweep started before it. A transfer that starts is sent whole, with
+  the values written before it.
 - The first AHB-Lite transfer may start in the first hclk cycle after
   ``ahb_hresetn`` rises, and completes normally.

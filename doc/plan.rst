@@ -755,9 +755,17 @@ Resets
 ~~~~~~
 
 ``rst_n`` is asynchronous at the pin and reaches only the two chains.
-``ahb_hresetn`` is used directly in hclk, because AHB-Lite deasserts it
-on an hclk edge, so the register block takes a transfer in the first
-cycle after it.
+AHB-Lite may assert ``ahb_hresetn`` at any time and deasserts it on an
+hclk edge. The hclk logic takes the assertion only through one register,
+``hresetn_q``, so every hclk flop sees it on the same edge, the one after
+the first edge that samples the pin low, and a transfer starts whole or
+not at all. A flop that took the pin directly could resolve on its own
+when the pin falls inside its setup window, and a toggle could then move
+with held bits that were never written. The deassertion is taken from
+the pin, because it is synchronous, so the register block takes a
+transfer in the first cycle after the reset. ``ahb_irq`` is gated with
+``hresetn_q`` and ``HREADYOUT`` is forced high while it is 0, so both
+follow the reset from the first edge that samples it.
 
 Either reset clears both halves of both handshakes. On each side the
 handshake reset is its own reset or the other domain's, seen through its
@@ -768,7 +776,8 @@ The hold ensures that the other side sees the reset before the cleared
 toggle, so a toggle never moves without a request:
 
 - ``ahb_hresetn`` reaches the clk chain within 1.0 ns. The hclk toggles
-  clear at least 5 ns after it falls, so clk has blocked well before the
+  clear at least 7.5 ns after it falls (the fourth hclk edge, counting
+  the one that loads ``hresetn_q``), so clk has blocked well before the
   change reaches it.
 - ``rst_n`` clears the clk toggles at least 4 ns after it falls (two edges
   through the chain and two held cycles). The hclk chain takes ``rst_n``
@@ -791,7 +800,9 @@ still blocked:
   blocked until at least 4 ns after ``rst_n`` rises.
 - ``ahb_hresetn`` must last 10.5 ns (5 hclk cycles). The clk toggles
   clear within 7 ns and are seen in hclk by 18 ns, and hclk stays blocked
-  until 7.5 ns after the reset rises.
+  until 7.5 ns after the reset rises. The hclk toggles clear within
+  10 ns and are seen in clk by 14 ns, and clk stays blocked until at
+  least 4 ns after the reset rises, which asks for only 10 ns.
 
 Clocks and scan
 ---------------
