@@ -40,7 +40,7 @@ module prop_top_tb;
   localparam WF_WORDS   = 8192;
   localparam CELL_WORDS = 4096;
   localparam SWEEPS     = 256;
-  localparam REQUESTS   = 16;
+  localparam REQUESTS   = 24;
 
   localparam real HCLK_PERIOD = 2.5;
   localparam RST_CYCLES       = 32;     // minimum lengths of the interface description
@@ -944,6 +944,12 @@ module prop_top_tb;
           if (busy) begin
             rsp_rdata[data] = seen_hrdata;
             rsp_error[data] = seen_hresp;
+
+            // START_PENDING implies CFG_PENDING
+            if (req_kind[data] == SELECTED && !req_write[data] && req_addr[data] == REG_STATUS && !seen_hresp
+                && seen_hrdata[START_PENDING] && !seen_hrdata[CFG_PENDING])
+              fail($sformatf("STATUS reads %h, START_PENDING without CFG_PENDING", seen_hrdata));
+
             if (req_kind[data] == SELECTED && seen_hresp && waits != 1)
               fail($sformatf("ERROR at 0x%02h took %0d cycles, not two", req_addr[data], waits + 1));
             if (req_kind[data] == SELECTED && !seen_hresp && waits != 0)
@@ -1142,6 +1148,48 @@ module prop_top_tb;
       try_start(error);
       if (error)
         fail("CTRL.START answered ERROR");
+    end
+  endtask
+
+  // A START, behind a write of GRAD_THR when with_threshold is set, and
+  // STATUS read in every cycle after it. Bits 2:0 must read 6 until clk
+  // has taken the START and 1 from then on, because the sweep runs for far
+  // longer than the reads.
+  task automatic start_and_poll(input bit with_threshold, input [31:0] threshold);
+    integer index;
+    integer first;
+    bit     taken;
+    begin
+      if (with_threshold)
+        ahb_push(SELECTED, 1'b1, REG_GRAD_THR, WORD, threshold);
+      ahb_push(SELECTED, 1'b1, REG_CTRL, WORD, 1);
+      first = req_count;
+      while (req_count < REQUESTS)
+        ahb_push(SELECTED, 1'b0, REG_STATUS, WORD, 0);
+
+      // The START is booked before it is made, since its sweep starts while
+      // the reads go on.
+      if (started >= armed)
+        fail("START with no armed sweep");
+      started = started + 1;
+      ahb_go;
+      for (index = 0; index < first; index = index + 1)
+        if (rsp_error[index])
+          fail($sformatf("write to 0x%02h ahead of the STATUS reads answered ERROR", req_addr[index]));
+
+      taken = 1'b0;
+      for (index = first; index < REQUESTS; index = index + 1) begin
+        if (rsp_error[index])
+          fail($sformatf("STATUS read %0d after the START answered ERROR", index - first + 1));
+        check_status(rsp_rdata[index]);
+        if (rsp_rdata[index][2:0] == 3'b001)
+          taken = 1'b1;
+        else if (taken || rsp_rdata[index][2:0] != 3'b110)
+          fail($sformatf("STATUS read %0d after the START reads %h, expected bits 2:0 %s", index - first + 1,
+                         rsp_rdata[index], taken ? "1" : "6 or 1"));
+      end
+      if (!taken)
+        fail($sformatf("START not taken within %0d STATUS reads", REQUESTS - first));
     end
   endtask
 
@@ -1975,18 +2023,24 @@ module prop_top_tb;
       if (status[BUSY] || status[START_PENDING])
         fail($sformatf("STATUS reads %h after a START answered ERROR", status));
 
-      // a sweep with the interrupt on
+      // a sweep with the interrupt on, its START alone with no transfer in flight
       enable_irq;
       program_sweep(case_planes[SMALL], case_threshold[SMALL]);
-      start_sweep;
+      wait_config_sent(status);
+      start_and_poll(1'b0, 0);
       finish_sweep(started - 1);
       expect_idle;
       expect_register(REG_STATUS, 32'h00000100);
 
-      // and with it off: the bit sets, ahb_irq stays low until enabled
+      // and with it off: the bit sets, ahb_irq stays low until enabled. The
+      // START follows a write of GRAD_THR, whose transfer launches in the
+      // START's data phase.
       ahb_write(REG_IRQ_ENABLE, 0);
       irq_enabled = 1'b0;
-      queue_sweep(THR, RESULT_THR_A, case_threshold[THR]);
+      ahb_write(REG_NPLANES, case_planes[THR] - 1);
+      wait_config_sent(status);
+      arm_sweep(THR, RESULT_THR_A);
+      start_and_poll(1'b1, case_threshold[THR]);
       finish_sweep(started - 1);
       expect_register(REG_IRQ_STATUS, 1);
       @(negedge hclk);

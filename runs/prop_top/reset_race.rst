@@ -182,9 +182,8 @@ description allows.
      - 488,622
      - 245,037
 
-No seed fails on the design as it is. ``make test-race-fails`` runs the
-cases of ``tests/cases/race_cut_hold.txt`` (seed 120 with ``+cut_hold=1``,
-seeds 3 and 7 with ``+cut_hold=2``) and expects each to fail. With one
+No seed failed on the design of 82d70dd. Its failing cases were seed 120
+with ``+cut_hold=1`` and seeds 3 and 7 with ``+cut_hold=2``. With one
 hold cycle taken out, seed 120 fails, and its waveform shows why::
 
     RACE FAIL seed 120, ahb_hresetn 0 hclk cycles and rst_n 35 clk cycles after START:
@@ -205,6 +204,60 @@ at 52602.598, and hclk is blocked before it can show. This is the 0.5 ns
 margin of the specification. One cycle less is a race that the random
 chain reached once in 200 runs, and the RTL chain does not reach on the
 same seed.
+
+Launch split by ahb_hresetn
+---------------------------
+
+The steps above drive ``ahb_hresetn`` only at the bench's hclk drive
+point, so every flop sees it alike. The bench now ends each round with 48
+steps in which the pin falls 1 to 40 ps before the launch edge of the
+START's transfer (36 steps) or the edge after it (12), and each bit of the
+six flops that a launch enables takes the value that it would have with
+the fall seen or not seen, at random (testbench notes, Reset-race bench).
+Where the two evaluations agree nothing changes.
+
+On the register block of 9e45836, whose hclk flops took the pin directly,
+6 of the 24 CI seeds fail, all of them seeds with input paths of up to
+1.0 ns, for example::
+
+    RACE FAIL seed 18, ahb_hresetn in the setup window 0 hclk edges after the START's launch:
+      clk took configuration 1a483393, launched 1a49e551 (86283.500 ns)
+
+The toggle moved with old bits in ``GRAD_THR``, and clk took the transfer
+before the reset reached it. Commit 4c691bf takes the assertion of
+``ahb_hresetn`` in hclk only through ``hresetn_q`` (specification,
+Resets under Crossings). Runs of its register block with the extended
+bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - runs
+     - reset steps
+     - result
+   * - ``make test-race SEEDS=400`` (with the five case lines, without
+       their cuts)
+     - 405
+     - 72,900
+     - pass; 19,440 split edges, at none of which the two evaluations
+       differed
+   * - ``+short_reset=1``, seeds 1 to 200
+     - 200
+     - 36,000
+     - pass; 9,600 split edges, none differing
+   * - ``make test-race-fails``
+     - 5
+     - 
+     - 5 of 5 fail as expected
+
+The mend moves the hclk side's view of ``ahb_hresetn`` one edge later, and
+the three earlier hold-cut cases then passed. The case file now holds
+seed 352 with ``+cut_hold=1`` (the first of 352 seeds to fail) and seeds
+36 and 30 with ``+cut_hold=2``. ``tests/cases/race_direct_hresetn.txt``
+holds seeds 4 and 18 with ``+direct_hresetn``, which forces the hclk
+logic to take the pin directly again, and both fail with the lines of
+the old register block.
 
 Findings
 --------

@@ -37,10 +37,12 @@ module prop_host_race_tb;
   localparam RST_QUEUE     = 4;
   localparam HRESET_STATUS = 5;         // ahb_hresetn through the status transfer of a finished sweep
   localparam RST_STATUS    = 6;
+  localparam HRESET_SPLIT  = 7;         // ahb_hresetn inside the setup window of a launch edge
 
   localparam HRESET_OFFSETS = 16;       // hclk cycles stepped after the START
   localparam RST_OFFSETS    = 40;       // clk cycles stepped after the START
   localparam STATUS_OFFSETS = 10;
+  localparam SPLIT_STEPS    = 48;       // every fourth one edge after the launch, the rest at it
 
   // PLUSARGS
   integer seed        = 1;
@@ -175,18 +177,67 @@ module prop_host_race_tb;
     .seq_thr          (),
     .engine_busy      (engine_busy)
   );
+
+  // SHADOW COPY
+  // u_shadow is driven like u_host, except that it sees ahb_hresetn fall
+  // just after a split edge where u_host sees it just before. Its six
+  // synchronizer outputs are forced to those of u_host, so that the copies
+  // never draw different captures and stay in step between splits.
+  reg  split_hold     = 1'b0;
+  wire shadow_hresetn = ahb_hresetn | split_hold;
+
+  prop_host u_shadow (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .hclk             (hclk),
+    .ahb_hresetn      (shadow_hresetn),
+    .scan_en          (1'b0),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hreadyout),
+    .ahb_hreadyout    (),
+    .ahb_hrdata       (),
+    .ahb_hresp        (),
+    .ahb_irq          (),
+    .clk_rst_n        (),
+    .sweep_valid      (),
+    .sweep_ready      (sweep_ready),
+    .sweep_nplanes_m1 (),
+    .sweep_thr        (),
+    .engine_busy      (engine_busy),
+    .engine_done      (result_done)
+  );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // synchronizers of u_host
+  initial begin
+    force u_shadow.clk_rst_n = u_host.clk_rst_n;
+    force u_shadow.rst_n_hclk = u_host.rst_n_hclk;
+    force u_shadow.hresetn_clk = u_host.hresetn_clk;
+    force u_shadow.u_clk_side.config_sync = u_host.u_clk_side.config_sync;
+    force u_shadow.u_clk_side.ack_sync = u_host.u_clk_side.ack_sync;
+    force u_shadow.u_hclk_side.status_sync = u_host.u_hclk_side.status_sync;
+  end
 
   // HOLD CUT
   // The bad input for the failing run: the clk side clears its toggles and
   // leaves its block one or two cycles early.
   wire cut_clear = cut_hold > 1 ? u_host.u_clk_side.handshake_reset : u_host.u_clk_side.reset_delay_q[0];
   wire cut_block = u_host.u_clk_side.handshake_reset | (cut_hold > 1 ? 1'b0 : u_host.u_clk_side.reset_delay_q[0]);
+  wire shadow_cut_clear = cut_hold > 1 ? u_shadow.u_clk_side.handshake_reset : u_shadow.u_clk_side.reset_delay_q[0];
+  wire shadow_cut_block = u_shadow.u_clk_side.handshake_reset
+                          | (cut_hold > 1 ? 1'b0 : u_shadow.u_clk_side.reset_delay_q[0]);
 
   initial begin
     if ($value$plusargs("cut_hold=%d", cut_hold) && cut_hold > 0) begin
       force u_host.u_clk_side.toggle_clear = cut_clear;
       force u_host.u_clk_side.blocked = cut_block;
+      force u_shadow.u_clk_side.toggle_clear = shadow_cut_clear;
+      force u_shadow.u_clk_side.blocked = shadow_cut_block;
     end
   end
 
@@ -462,6 +513,28 @@ module prop_host_race_tb;
     if (u_host.u_hclk_side.blocked)
       start_open = 1'b0;
   end
+
+  // A toggle that a split edge moved against u_host's own evaluation is
+  // booked as a launch with the data of the whole launch in u_shadow, or as
+  // a clear when the split took u_host's launch back.
+  task automatic book_split_move(input reg value, input reg [28:0] data, input bit send);
+    begin
+      config_kind[config_moves % MOVES] = send ? SEND : CLEAR;
+      config_value[config_moves % MOVES] = value;
+      config_data[config_moves % MOVES] = data;
+      config_ns[config_moves % MOVES] = $realtime;
+      config_used[config_moves % MOVES] = 1'b0;
+      config_moves = config_moves + 1;
+      if (send) begin
+        config_cleared = 1'b0;
+        config_launches = config_launches + 1;
+        if (data[0]) begin
+          start_launch_ns = $realtime;
+          start_open = 1'b1;
+        end
+      end
+    end
+  endtask
 
   always @(posedge clk) begin
     if (u_host.u_clk_side.send) begin
@@ -1092,6 +1165,150 @@ module prop_host_race_tb;
     end
   endtask
 
+  // SPLIT EDGE
+  // ahb_hresetn falls 1 to 40 ps before an hclk edge, inside the setup
+  // window of every flop that takes it. u_host takes that edge with the
+  // reset low and u_shadow with it high. 100 fs after the edge, each bit of
+  // the six flops that a launch enables takes the value of one copy at
+  // random, in both copies, as flops that resolve on their own would. Every
+  // other flop keeps the value of u_host.
+  real    hclk_rise_ns = 0.0;
+  integer split_edges  = 0;
+  integer split_differ = 0;             // edges at which the two copies differ in those flops
+  integer split_moves  = 0;             // toggles moved against u_host's own evaluation
+
+  always @(posedge hclk)
+    hclk_rise_ns = $realtime;
+
+  function automatic [31:0] host_launch_flops(input integer dummy);
+    host_launch_flops = {u_host.u_hclk_side.toggle_q, u_host.u_hclk_side.held_nplanes_q, u_host.u_hclk_side.held_thr_q,
+                         u_host.u_hclk_side.held_start_q, u_host.u_hclk_side.start_request_q,
+                         u_host.u_hclk_side.dirty_q};
+  endfunction
+
+  function automatic [31:0] shadow_launch_flops(input integer dummy);
+    shadow_launch_flops = {u_shadow.u_hclk_side.toggle_q, u_shadow.u_hclk_side.held_nplanes_q,
+                           u_shadow.u_hclk_side.held_thr_q, u_shadow.u_hclk_side.held_start_q,
+                           u_shadow.u_hclk_side.start_request_q, u_shadow.u_hclk_side.dirty_q};
+  endfunction
+
+  task automatic set_launch_flops(input [31:0] value);
+    begin
+      u_host.u_hclk_side.toggle_q = value[31];
+      u_host.u_hclk_side.held_nplanes_q = value[30:19];
+      u_host.u_hclk_side.held_thr_q = value[18:3];
+      u_host.u_hclk_side.held_start_q = value[2];
+      u_host.u_hclk_side.start_request_q = value[1];
+      u_host.u_hclk_side.dirty_q = value[0];
+      u_shadow.u_hclk_side.toggle_q = value[31];
+      u_shadow.u_hclk_side.held_nplanes_q = value[30:19];
+      u_shadow.u_hclk_side.held_thr_q = value[18:3];
+      u_shadow.u_hclk_side.held_start_q = value[2];
+      u_shadow.u_hclk_side.start_request_q = value[1];
+      u_shadow.u_hclk_side.dirty_q = value[0];
+    end
+  endtask
+
+  // The first part of the two copies that differs, or an empty string
+  function automatic string shadow_mismatch(input integer dummy);
+    begin
+      shadow_mismatch = "";
+      if (host_launch_flops(0) !== shadow_launch_flops(0))
+        shadow_mismatch = "the launch flops";
+      else if ({u_host.u_hclk_side.taken_q, u_host.u_hclk_side.seen_q, u_host.u_hclk_side.valid_q,
+                u_host.u_hclk_side.busy_q, u_host.u_hclk_side.count_q, u_host.u_hclk_side.reset_delay_q,
+                u_host.u_hclk_side.launch}
+               !== {u_shadow.u_hclk_side.taken_q, u_shadow.u_hclk_side.seen_q, u_shadow.u_hclk_side.valid_q,
+                    u_shadow.u_hclk_side.busy_q, u_shadow.u_hclk_side.count_q, u_shadow.u_hclk_side.reset_delay_q,
+                    u_shadow.u_hclk_side.launch})
+        shadow_mismatch = "the hclk half of the handshakes";
+      else if ({u_host.u_regs.nplanes_q, u_host.u_regs.grad_thr_q, u_host.u_regs.irq_enable_q,
+                u_host.u_regs.irq_status_q, u_host.u_regs.write_q, u_host.u_regs.read_q}
+               !== {u_shadow.u_regs.nplanes_q, u_shadow.u_regs.grad_thr_q, u_shadow.u_regs.irq_enable_q,
+                    u_shadow.u_regs.irq_status_q, u_shadow.u_regs.write_q, u_shadow.u_regs.read_q})
+        shadow_mismatch = "the registers";
+      else if ({u_host.u_clk_side.taken_q, u_host.u_clk_side.looked_q, u_host.u_clk_side.start_q,
+                u_host.u_clk_side.sweep_valid_q, u_host.u_clk_side.nplanes_q, u_host.u_clk_side.thr_q,
+                u_host.u_clk_side.status_toggle_q, u_host.u_clk_side.held_q, u_host.u_clk_side.fresh_q,
+                u_host.u_clk_side.done_count_q, u_host.u_clk_side.reset_delay_q}
+               !== {u_shadow.u_clk_side.taken_q, u_shadow.u_clk_side.looked_q, u_shadow.u_clk_side.start_q,
+                    u_shadow.u_clk_side.sweep_valid_q, u_shadow.u_clk_side.nplanes_q, u_shadow.u_clk_side.thr_q,
+                    u_shadow.u_clk_side.status_toggle_q, u_shadow.u_clk_side.held_q, u_shadow.u_clk_side.fresh_q,
+                    u_shadow.u_clk_side.done_count_q, u_shadow.u_clk_side.reset_delay_q})
+        shadow_mismatch = "the clk half of the handshakes";
+    end
+  endfunction
+
+  // ahb_hresetn split at the launch edge of the START's transfer, or offset
+  // edges after it
+  task automatic split_pulse(input integer offset);
+    real       setup_ns;
+    real       wait_ns;
+    integer    cycles;
+    reg        toggle_before;
+    reg [31:0] early;
+    reg [31:0] late;
+    reg [31:0] pick;
+    reg [31:0] mixed;
+    string     mismatch;
+    begin
+      setup_ns = 0.001 * (1 + random_below(40));
+      if (stretch_ps != 0)
+        fail("testbench: hclk is still to be stretched at the split");
+
+      // The launch shows before the edge, while the reset is still high.
+      wait_ns = hclk_rise_ns + 2.5 - setup_ns - $realtime;
+      if (wait_ns > 0.0)
+        #(wait_ns);
+      else begin
+        @(posedge hclk);
+        #(2.5 - setup_ns);
+      end
+      cycles = 0;
+      while (u_host.u_hclk_side.launch !== 1'b1 || u_host.u_hclk_side.start_request_q !== 1'b1) begin
+        cycles = cycles + 1;
+        if (cycles > 200)
+          fail("testbench: the START's transfer did not launch");
+        @(posedge hclk);
+        #(2.5 - setup_ns);
+      end
+      repeat (offset) begin
+        @(posedge hclk);
+        #(2.5 - setup_ns);
+      end
+
+      mismatch = shadow_mismatch(0);
+      if (mismatch.len() > 0)
+        fail({"testbench: the shadow copy is out of step in ", mismatch});
+      toggle_before = u_host.u_hclk_side.toggle_q;
+      split_hold = 1'b1;
+      hresetn_low;
+
+      // resolve the launch flops bit by bit
+      @(posedge hclk);
+      #0.0001;
+      early = host_launch_flops(0);
+      late = shadow_launch_flops(0);
+      pick = random_word(0);
+      mixed = (late & pick) | (early & ~pick);
+      split_edges = split_edges + 1;
+      if (early !== late)
+        split_differ = split_differ + 1;
+      set_launch_flops(mixed);
+      if (mixed[31] !== early[31]) begin
+        split_moves = split_moves + 1;
+        book_split_move(mixed[31], late[30:2], mixed[31] !== toggle_before);
+      end
+      split_hold = 1'b0;
+
+      // The reset ends at the drive point after the length-th edge that
+      // follows the split, so that it lasts at least its length in time too.
+      repeat (hreset_length) @(posedge hclk);
+      #(drive_ns);
+      first_after_hresetn(1'b1);
+    end
+  endtask
+
   // STEPS
   // Every step begins idle with a new phase between the clocks, sets up a
   // state, meets it with a reset at a given offset, makes its first access,
@@ -1203,6 +1420,11 @@ module prop_host_race_tb;
           setup_queue;
           pulse_rst(offset);
         end
+        HRESET_SPLIT: begin
+          begin_step($sformatf("ahb_hresetn in the setup window %0d hclk edges after the START's launch", offset));
+          setup_config;
+          split_pulse(offset);
+        end
         HRESET_STATUS: begin
           begin_step($sformatf("ahb_hresetn %0d hclk cycles after engine_done", offset));
           setup_status;
@@ -1269,8 +1491,10 @@ module prop_host_race_tb;
         run_step(HRESET_STATUS, offset);
         run_step(RST_STATUS, 2 * offset);
       end
+      for (offset = 0; offset < SPLIT_STEPS; offset = offset + 1)
+        run_step(HRESET_SPLIT, offset % 4 == 3);
       steps = steps + HRESET_OFFSETS + (HRESET_OFFSETS + 2) / 3 + 2 * RST_OFFSETS + RST_OFFSETS / 4
-              + 2 * STATUS_OFFSETS;
+              + 2 * STATUS_OFFSETS + SPLIT_STEPS;
     end
 
     // coverage, counts by phase and by cycle of the START's transfer
@@ -1289,6 +1513,7 @@ module prop_host_race_tb;
       line = {line, $sformatf(" %0d", rst_cycle_hits[index])};
     $display("%s", line);
     $display("COVER start_transfer_cycles %0d %0d", start_shortest, start_longest);
+    $display("COVER split edges %0d differing %0d moved %0d", split_edges, split_differ, split_moves);
     $display("race seed %0d: %0d steps, %0d STARTs, %0d queued, %0d lost to ahb_hresetn, %0d launches, %0d status sends, %0.1f us",
              seed, steps, start_count, taken_count, lost_count, config_launches, status_sends, $realtime / 1000.0);
     $display("RACE PASS");

@@ -4,7 +4,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: tests/race/run_race.sh [--top] [--seeds N] [--cases FILE] [--plusargs ARGS] [--expect-fail] [--jobs N]" >&2
+  echo "usage: tests/race/run_race.sh [--top] [--seeds N] [--cases 'FILE ...'] [--plusargs ARGS] [--expect-fail] [--jobs N]" >&2
   exit 2
 }
 
@@ -52,8 +52,8 @@ for tool in $tools; do
 done
 
 HOST_RTL="rtl/prop_host.v rtl/prop_host_regs.v rtl/prop_host_hclk_side.v rtl/prop_host_clk_side.v rtl/prop_top_sweep.v"
-for file in $HOST_RTL tb/race/prop_sync_random.v tb/race/prop_host_race_tb.v tb/race/clock_gate_model.v design.json \
-            ${cases:+$cases}; do
+for file in $HOST_RTL tb/race/prop_sync_random.v tb/race/prop_host_race_tb.v tb/race/prop_host_race_direct.v \
+            tb/race/clock_gate_model.v design.json ${cases:+$cases}; do
   if [ ! -f "$file" ]; then
     echo "FAIL: $file not found"
     exit 1
@@ -74,7 +74,12 @@ if [ $top -eq 1 ]; then
     exit 1
   fi
 else
-  if ! timeout 300 iverilog -g2012 -o $OUT/race.vvp -s prop_host_race_tb tb/race/prop_host_race_tb.v \
+  # The failing runs may also cut the reset register of the hclk logic (+direct_hresetn).
+  cut=""
+  if [ $expect_fail -eq 1 ]; then
+    cut="-s prop_host_race_direct tb/race/prop_host_race_direct.v"
+  fi
+  if ! timeout 300 iverilog -g2012 -o $OUT/race.vvp -s prop_host_race_tb $cut tb/race/prop_host_race_tb.v \
         tb/race/prop_sync_random.v $HOST_RTL > $OUT/build.log 2>&1; then
     cat $OUT/build.log
     echo "FAIL: the race bench did not build"
@@ -95,7 +100,7 @@ for seed in $(seq 1 $seeds); do
   fi
 done
 if [ -n "$cases" ]; then
-  grep -v '^\s*\(#\|$\)' $cases | sed 's/\s*$//' >> $runs
+  grep -hv '^\s*\(#\|$\)' $cases | sed 's/\s*$//' >> $runs
 fi
 if [ ! -s $runs ]; then
   echo "FAIL: no runs given"
@@ -156,7 +161,7 @@ if [ $top -eq 0 ]; then
     END { if (min != "") print "COVER start_transfer_cycles " min " " max }'
   grep -h '^race seed' $OUT/logs/*.log | awk '{ steps += $4; starts += $6; lost += $10 }
     END { print NR " runs, " steps " reset steps, " starts " STARTs, " lost " lost to ahb_hresetn" }'
-  grep -h '^SYNC' $OUT/logs/*.log | sed 's/^SYNC [a-z_]*\.\(.*\): \([0-9]*\) changes, \([0-9]*\) edges late.*/\1 \2 \3/' \
+  grep -h '^SYNC' $OUT/logs/*.log | grep -v '\.u_shadow\.' | sed 's/^SYNC [a-z_]*\.\(.*\): \([0-9]*\) changes, \([0-9]*\) edges late.*/\1 \2 \3/' \
     | awk '{ changes[$1] += $2; late[$1] += $3 } END { for (n in changes) print "SYNC " n ": " changes[n] " changes, " late[n] " captured late" }' | sort
 fi
 
