@@ -767,6 +767,13 @@ transfer in the first cycle after the reset. ``ahb_irq`` is gated with
 ``hresetn_q`` and ``HREADYOUT`` is forced high while it is 0, so both
 follow the reset from the first edge that samples it.
 
+``hresetn_q`` is then the one hclk flop that samples the pin's fall. It
+has one hclk cycle, less the paths behind it, to resolve. If it were
+still unresolved at the next edge, the flops behind it could again see
+the reset apart, and ``ahb_irq`` and ``HREADYOUT`` could glitch. A second
+register would make this far less likely but would delay the reset, the
+interrupt mask and ``HREADYOUT`` by one more edge, so the block has one.
+
 Either reset clears both halves of both handshakes. On each side the
 handshake reset is its own reset or the other domain's, seen through its
 chain. From the first edge that sees it, the side starts and takes no
