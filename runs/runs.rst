@@ -413,3 +413,33 @@ ECO.
        clocks 33.6 ps at SS, 34.4 ps at FF (own check)
      - 35,947 cells before it; round 0 added 33 and removed 3
      - `top closure run <prop_top/closure.rst>`_
+   * - tile-route-1, shift constraints
+     - prop_tile, rebuilt from an empty build directory on a new machine
+       with the ``shift`` constraints that hold the scan flops' SE pins
+       at 1 (RTL unchanged)
+     - 4c691bf (flow), 5166175 (sign-off)
+     - GDS, views, full ``signoff``: SIGNOFF PASS, 29 checks; the final
+       database byte for byte the committed abstracts' source
+     - +10.8 (func); +4,892 (shift, every register timed)
+     - 0
+     - +7.0 (FF, both modes)
+     - 0
+     - clean
+     - 4,368.46 (sign-off)
+     - `tile routing <prop_tile/routing.rst>`_
+   * - top-route-6
+     - prop_top with the register block mended after freeze
+       (``CFG_PENDING`` with a waiting START, ``ahb_hresetn`` asserted
+       through one register; reason: the top bench's registers run and
+       the reset-race bench's launch splits fail on the earlier RTL), the
+       ``shift`` constraints of 4c691bf, flow files as top-route-5
+     - 4c691bf (RTL, constraints)
+     - started from an empty build directory; see the stage reached in
+       the README
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 23,436 cells after synthesis
+     - `reset races <prop_top/reset_race.rst>`_

@@ -87,3 +87,51 @@ simulation passes all four chains on the final netlist.
 Not checked here: the tile's views against flat timing at the top, and
 the drop with the top's grid above the tile. The drop is within 2% of
 its limit, so a denser workload or a weaker top grid would break it.
+
+Shift constraints
+-----------------
+
+Sign-off in ``shift`` held ``scan_en`` at 1 by case analysis. The clock
+gates' test enable is wired to ``scan_en``, and with a constant of 1
+there OpenSTA drops the gate's rising CLK to GCLK arc, so the registers
+behind the 35 gates had no rising clock edge and no path to or from them
+was timed. Read on the tile's clock-tree database (``4_cts.odb``) with
+``SIGNOFF_MODE=shift`` and the SS views, the constraints of 9e45836 leave
+4,692 of the 4,694 registers without a rising arrival. Commit 4c691bf
+holds the scan flops' SE pins at 1 instead and leaves ``scan_en`` free,
+and the same session then finds none without one.
+
+The tile was rebuilt with these constraints from an empty build
+directory on a new machine. The flow does not read the ``shift`` branch,
+so the stages repeated the recorded run: 5,027 markers after the first
+pass of detailed routing, the ECO's one resized cell, and a final
+database whose sha256 begins 0419977d6a0508a5, the source that the
+committed abstracts name. Its full ``signoff`` at 5166175 gave::
+
+    PASS  slack        30 of 30 items passed, 287 s
+    PASS  rebuilt      2 of 2 items passed, 1 s
+    SIGNOFF PASS prop_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup
+     - worst hold
+   * - ``func`` SS
+     - +10.8 ps
+     - +25.1 ps
+   * - ``func`` FF
+     - +166.6 ps
+     - +7.0 ps
+   * - ``shift`` SS
+     - +4,892 ps (``scan_en`` to ``u_gate_s26.u_icg/SE``)
+     - +25.1 ps
+   * - ``shift`` FF
+     - +5,798 ps
+     - +7.0 ps (``s17_iso_q`` to ``s18_iso_q``)
+
+Each of the four ``shift`` sessions holds 4,694 SE pins at 1 and times
+18,950 endpoints. The timer still checks the D pins behind a constant SE,
+so ``shift`` hold repeats ``func`` hold.
+

@@ -9,44 +9,35 @@ and feeders, the sequencer, four AXI4-Stream interfaces and an AHB-Lite
 register block. The target is ASAP7 at 1.0 GHz, with one result plane every
 160 cycles.
 
-**Status: not signed off.** `prop_tile` gives SIGNOFF PASS. It was
-rebuilt from an empty build directory on a new machine at commit 924cf0c
-and again at 121a5fb (release rebuild), and each time its final database
-came out byte for byte as the one its committed abstracts name, with the
-same sign-off figures as run tile-route-1 (runs/signoff.csv).
+**Status: not signed off.** The register block changed after the last
+top layout (commit 4c691bf): `STATUS.CFG_PENDING` now counts a START that
+waits for its transfer, and the hclk logic takes the assertion of
+`ahb_hresetn` through one register, so that a transfer starts whole or
+not at all (specification, Resets under Crossings). In the same commit
+the `shift` constraints of both levels hold the scan flops' SE pins at 1
+and leave `scan_en` free. Before it they held `scan_en` at 1, which stops
+the clock gates' rising edge in the timer, so `shift` sign-off timed no
+register behind a clock gate at either level.
 
-`prop_top` is not signed off, and only the drop analysis holds it back:
-its full `signoff` run gives SIGNOFF OPEN with ir as the one open check,
-both as first built and in the release rebuild from a clean checkout
-(release 1.0, below), which gave the same database figures.
-Its current design (run top-route-5: the RTL changed after freeze, the
-designed clock trunk with a tap per region, the edge bump columns; flow
-files of commit 924cf0c) came out of detailed routing with no violation
-in the router's own check and has been through its fourth ECO (commit
-3882121, `make top-eco`) and a closing ECO (commit e9ebbd6,
-`make top-eco2`). The fourth ECO balances the clock branches on their
-routed wires, gives the far loads of long leaf wires a repeater and
-mends the grid, then repairs in three rounds with placement estimates
-for the nets that a repair makes. The closing ECO runs the same stage
-on its database with V2 keep-outs beside the blocks' upright edges and
-repeaters half-way along the routes that go round a block. The full
-`signoff` run on the closing ECO's database (runs/prop_top/closure.rst,
-Full sign-off of the closing ECO) passes setup and hold at SS, TT and FF
-in both modes (setup +4.4 ps at SS, hold +4.0 ps at FF), slew and
-capacitance, clock slew (41.8 ps against 60 ps) and port skew
-(44.7 ps against 50 ps), routing, drc, lvs, the benches, coverage,
-mutants, gate-level simulation, equivalence, structure, crossings,
-grid, power and the constraint checks. It leaves open the static drop
-at SS, 1.89% VDD and 2.12% VSS against 1.6%, both at the single node at
-which the analysis draws a tile's whole current: these are `tool:` rows,
-the top's own cells read 1.09% and 1.24% in the same run, and our own
-check with the tiles' current spread over their pins stands in
-(`make check-ir-top`). Each open item, our own checks' misses included,
-is listed in signoff/pending. The latest work, a leaf ECO on the
-tile-pin ECO's database (commits fc30b1a to 5a47047), reached only its
-round 0 (port-register clocks 33.6 ps at SS, 34.4 ps at FF, unrepaired
-timing) and is not signed off; the closing ECO's database stays the
-signed-off one.
+`prop_tile` gives SIGNOFF PASS with the new constraints, in both modes at
+SS, TT and FF (run tile-route-1 rebuilt on a new machine from the tile
+files of commit 4c691bf, full `signoff` at 5166175: 29 checks pass). Its RTL did not change, and its final database
+came out byte for byte as the one its committed abstracts name, as in
+the earlier rebuilds at 924cf0c and 121a5fb. In `shift` it now times
+every one of its 4,694 registers, with setup +4.89 ns at SS and hold
++7.0 ps at FF.
+
+`prop_top` with the mended RTL is in a new layout run, top-route-6, with
+the flow files of top-route-5 and its two ECOs (`make top-eco`, then
+`make top-eco2`). At this commit that run has not reached its final
+database, so the mended top has no sign-off yet, and the top's `shift`
+sign-off with the new constraints has not run on a layout. The top's figures below are
+those of top-route-5, built from the RTL before 4c691bf: its closing ECO
+(commit e9ebbd6) gave SIGNOFF OPEN with only the drop's two `tool:` rows
+open (runs/prop_top/closure.rst, Full sign-off of the closing ECO), and
+its `shift` figures there did not time the registers behind the clock
+gates. Each open item, our own checks' misses included, is listed in
+signoff/pending.
 
 ![prop_top routed (run top-route-5 after its closing ECO)](runs/prop_top/routed.png)
 
@@ -86,10 +77,13 @@ at SS, TT and FF, netlist, SPEF, SDC); they are built, not committed.
 
 Figures come from the runs named in the run table (runs/runs.rst), each
 with its commit. Placement and global-route figures use estimated wires.
+The top's figures are of top-route-5, whose RTL precedes the register
+block's mend (4c691bf), and its `shift` figures time no register behind a
+clock gate.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off) | tile-route-1, b4e37a0; rebuilt with the same database at 924cf0c |
+| compute clock, tile | 1.0 GHz at SS with OCV, hold at SS and FF | setup +10.8 ps at SS, hold +7.0 ps at FF, extracted (sign-off); `shift` with every register timed: setup +4.89 ns at SS, hold +7.0 ps at FF | tile-route-1, b4e37a0; rebuilt with the same database at 924cf0c and for the new `shift` constraints at 4c691bf (sign-off 5166175) |
 | compute clock, top | 1.0 GHz at SS with OCV | after the closing ECO (full sign-off, e9ebbd6): setup +4.4 ps at SS, +130.8 ps at TT, +178.3 ps at FF, hold +11.9, +8.3 and +4.0 ps, in both modes (pass); flat (the ECO's own extraction, port references resolved after the parasitics): setup +4.4 ps, hold +11.9 ps at SS, hold +1.4 ps at FF (pass). Fourth ECO (3882121): setup +23.6 ps, hold +4.8 ps. Third ECO (c2257fa): setup -244.6 ps at SS on one endpoint. Second ECO (8728078): setup -230.3 ps, hold -10.8 ps at SS. Routed, before the ECOs: setup -30.2 ps, hold -66.9 ps at SS (813 input-port endpoints). Full sign-off of top-route-3 after its ECO: setup -26.3 ps, hold passes (61e61f7) | top-route-5 eco2, e9ebbd6 |
 | tile latency | fixed, at most 36 cycles | 33 cycles, equal in every instance | tile bench, top bench |
 | plane rate | 160 cycles a plane | 160 (`plane_cycles`, 16-plane workload) | top bench `workload` |
@@ -137,16 +131,22 @@ Closed:
   the review table (doc/design_review.rst);
 - the bit-exact reference model with its vectors and error table (model/);
 - the RTL of both levels at full size, frozen at 1b3f144, with the top's
-  two changes after freeze (commit 2d6319d), and both testbenches, which
+  two changes after freeze (commit 2d6319d) and the register block's mend
+  (commit 4c691bf: `CFG_PENDING` with a waiting START, `ahb_hresetn`
+  asserted through one register), and both testbenches, which
   pass with mutants caught above the bars and cover every line and
   branch; the top bench's `skid` run holds `m_res_tready` low from every
   phase of a plane (design review D1);
 - the reset race between `ahb_hresetn` and the toggles, tested on a
-  synchronizer model that resolves a cycle late (`make test-race` in CI,
-  400 seeds recorded in runs/prop_top/reset_race.rst, and a failing case
-  with one hold cycle removed);
+  synchronizer model that resolves a cycle late, with `ahb_hresetn` also
+  falling inside the setup window of a launch edge and the launch's flops
+  resolving bit by bit (`make test-race` in CI, 400 seeds on the mended
+  register block recorded in runs/prop_top/reset_race.rst, failing cases
+  with hold cycles removed and with the pin taken directly);
 - constraints for the modes `func` and `shift`, with early sign-off
-  passing at both levels;
+  passing at both levels; in `shift` they hold the scan flops' SE pins at
+  1 and leave `scan_en` free, so every register is timed (the tile's full
+  sign-off passes with them);
 - the tile through scan stitching, clock tree, routing, ECO, GDS and its
   LEF and Liberty views at SS, TT and FF (each written in a session of its
   own, without the ports' driving cell), with scan shift simulation of
@@ -201,6 +201,11 @@ Closed:
   from mux to tile pin, and OCV derates the rest.
 
 Open (signoff/pending lists each with its figure):
+
+- the mended top's layout, run top-route-6 (`make top-eco2` from a
+  clean build directory), and its full `signoff` in both modes with the
+  new `shift` constraints; until it has run, every top figure here is of
+  top-route-5, whose RTL precedes 4c691bf;
 
 - the top's static drop at a tile's single current node in sign-off
   (1.89% VDD, 2.12% VSS against 1.6%), `tool:` rows; over the top's own
@@ -279,10 +284,12 @@ their inputs changes.
 
 Flow targets run by level and stage (`make tile-eco`, `make tile-views`,
 `make top-route`, `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco4`,
-`make top-views`; see the Makefile). The signed-off top is the closing
-ECO's (`top-eco2`). Since commit 6fc030c changed `eco.tcl`, which the
-top's four ECO stages stamp, a build directory made before it builds
-the first, closing and tile-pin ECO again before the leaf ECO.
+`make top-views`; see the Makefile). The top to be signed off is the
+closing ECO's (`top-eco2`). The tile-pin ECO (`make top-eco3`) and the
+leaf ECO (`make top-eco4`) stay in the tree but are not on that path and
+not in CI. They ran only on top-route-5, the tile-pin ECO at commit
+fff5d8a and the leaf ECO by hand at 6fc030c, and neither has run on
+top-route-6.
 `make handoff` collects the hand-off views of both levels (GDS, abstract
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in build/handoff,
 and `make -k signoff` rebuilds every level from a clean checkout and runs
