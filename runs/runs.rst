@@ -434,12 +434,13 @@ ECO.
        the reset-race bench's launch splits fail on the earlier RTL), the
        ``shift`` constraints of 4c691bf, flow files as top-route-5
      - 4c691bf (RTL, constraints)
-     - started from an empty build directory; see the stage reached in
-       the README
+     - detailed route in progress (21,067 violations after its first
+       pass); global route with no overflow
+     - -96.3 (flow, global route, a shift path through SI at the
+       functional period)
      - not read
-     - not read
-     - not read
-     - not read
+     - -8.2 (flow, after global route's repair)
+     - 0
      - not routed
-     - 23,436 cells after synthesis
-     - `reset races <prop_top/reset_race.rst>`_
+     - 23,436 cells after synthesis, 2,501 from the tree's repair
+     - `top run 6 <prop_top/route6.rst>`_

@@ -1,0 +1,79 @@
+Top run 6: the mended register block
+====================================
+
+The register block changed after top-route-5 (commit 4c691bf), so the top
+needs a layout of its own. Two tests fail on the earlier RTL. The top
+bench's registers run reads ``STATUS`` 0x2 right behind a START, where
+``CFG_PENDING`` must be 1 (testbench notes, Top bench), and the
+reset-race bench splits a transfer launch when ``ahb_hresetn`` falls
+inside the launch edge's setup window (run record "Reset races between
+hclk and clk", Launch split by ahb_hresetn). The mend adds
+``start_request_q`` to ``CFG_PENDING`` and takes the assertion of
+``ahb_hresetn`` in hclk through one register, ``hresetn_q``. The same
+commit changes the ``shift`` branch of the top's SDC, which the flow does
+not read.
+
+Run top-route-6 starts from an empty build directory on a new machine,
+with the flow files of top-route-5 (``make top-route``, then
+``make top-eco`` and ``make top-eco2``, twelve threads for detailed
+routing).
+
+Up to global route
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-5 (release rebuild)
+     - top-route-6
+   * - cells after synthesis
+     - 23,462
+     - 23,436
+   * - core
+     - 372.9 x 570.8 um
+     - 372.9 x 570.8 um, 50.0%
+   * - padding buffers ahead of the 58 branches
+     - 359
+     - 364
+   * - registers' mean at SS after the tree
+     - 517.3 ps
+     - 515.4 ps
+   * - tile clock pins at SS
+     - 319.9 to 320.8 ps
+     - 320.1 to 320.4 ps
+   * - cells from the repair after the tree
+     - 2,177
+     - 2,501
+   * - global route, first pass
+     - no overflow, 13.48% of capacity
+     - no overflow, 13.48% of capacity
+   * - hold buffers in the stage's repair
+     - 500
+     - 199
+   * - global route stage
+     - 24 minutes
+     - 69 minutes, 52 of them in the repair
+
+The stage's hold repair stayed for 44 reports on one endpoint,
+``u_mdl_a3.u_ram/addr_in[5]`` at -40.7 ps, while it mended others, and
+ended at -8.2 ps (``scan_pipe_out_tile_q[0]``). Its setup repair reads
+-96.3 ps at ``scan_pipe_in_tile_q[18]``, a shift path through SI that
+the flow times at the functional period, because it leaves ``scan_en``
+free (-64.2 ps in top-route-5).
+
+Detailed route
+--------------
+
+Detailed routing started from that global route on twelve threads. Its
+first pass took 52 minutes, with 30.1 GB at its peak, and left 21,067
+violations, against 18,910 in the release rebuild of top-route-5 on
+eight threads::
+
+    [INFO DRT-0199]   Number of violations = 21067.
+    [INFO DRT-0267] cpu time = 09:32:33, elapsed time = 00:51:41, memory = 27068.02 (MB), peak = 30061.48 (MB)
+
+The record ends here, with the later passes of detailed routing still
+running. Fill, the final stage, the two ECOs, the views and sign-off
+have not run on top-route-6, so it has no timing, drop or routing figure
+of its own yet.

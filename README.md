@@ -29,9 +29,11 @@ every one of its 4,694 registers, with setup +4.89 ns at SS and hold
 
 `prop_top` with the mended RTL is in a new layout run, top-route-6, with
 the flow files of top-route-5 and its two ECOs (`make top-eco`, then
-`make top-eco2`). At this commit that run has not reached its final
-database, so the mended top has no sign-off yet, and the top's `shift`
-sign-off with the new constraints has not run on a layout. The top's figures below are
+`make top-eco2`). At this commit that run is in detailed routing
+(21,067 violations after the first pass, 18,910 in top-route-5;
+runs/prop_top/route6.rst), so the mended top has no final database and
+no sign-off yet, and the top's `shift` sign-off with the new constraints
+has not run on a layout. The top's figures below are
 those of top-route-5, built from the RTL before 4c691bf: its closing ECO
 (commit e9ebbd6) gave SIGNOFF OPEN with only the drop's two `tool:` rows
 open (runs/prop_top/closure.rst, Full sign-off of the closing ECO), and
