@@ -172,7 +172,11 @@ GCLK arcs in the timer, and its conditional arcs are for the falling edge
 only. Every register behind the gate then has no rising clock edge, and
 none of its paths is timed. Both levels' SDCs therefore hold the scan
 flops' SE pins at 1 in shift mode and leave ``scan_en``, and with it the
-gates' test enable, free. The session reads them as they are.
+gates' test enable, free. The session reads them as they are. Until
+commit 4c691bf the SDCs held ``scan_en`` itself, and the session moved
+the constant to the SE pins on its own. The figures below come from
+that version, and the session has not yet run with the new SDCs, which
+hold the same pins.
 
 Flat timing does not replace the levels' own sign-off. It checks no
 slew, capacitance or fanout, no unconstrained endpoint and no
