@@ -28,6 +28,9 @@ TOP_TILE_LIB_FAST ?= $(TOP)/tile/prop_tile_fast.lib
 TOP_TILE_LIB_TYPICAL ?= $(TOP)/tile/prop_tile_slow.lib
 endif
 TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+# Floorplan, tree and ECOs read the tile's views too, and a new view can leave the netlist as it was, so every stage's
+# stamp holds their content.
+TOP_INPUTS += $(TOP_TILE_VIEWS)
 
 $(TOP)/tile/prop_tile.lef $(TOP)/tile/prop_tile_slow.lib $(TOP)/tile/prop_tile_fast.lib &: \
 		$(TOP_ROOT)/flow/prop_top/tile_standin.py
@@ -43,7 +46,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Each stage runs again only when the sha256 of its inputs changes (stamp.sh).
 $(TOP)/synth.sha256: $(TOP_TILE_VIEWS) FORCE
-	echo "$(TOP_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RTL) $(TOP_INPUTS) $(TOP_TILE_VIEWS)
+	echo "$(TOP_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RTL) $(TOP_INPUTS)
 
 $(TOP)/synth.done: $(TOP)/synth.sha256
 	$(TOP_ORFS) do-yosys-canonicalize
