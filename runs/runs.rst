@@ -433,9 +433,11 @@ ECO.
        through one register; reason: the top bench's registers run and
        the reset-race bench's launch splits fail on the earlier RTL), the
        ``shift`` constraints of 4c691bf, flow files as top-route-5
-     - 4c691bf (RTL, constraints)
-     - detailed route in progress (21,067 violations after its first
-       pass); global route with no overflow
+     - 4c691bf (RTL, constraints), 55df042 (stage stamps, second start)
+     - first start lost with its machine in detailed route (21,067
+       violations after its first pass); second start from an empty
+       build directory: global route as the first (no overflow), detailed
+       route in progress (21,067 violations after its first pass, as in the first start)
      - -96.3 (flow, global route, a shift path through SI at the
        functional period)
      - not read

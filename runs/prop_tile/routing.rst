@@ -135,3 +135,11 @@ Each of the four ``shift`` sessions holds 4,694 SE pins at 1 and times
 18,950 endpoints. The timer still checks the D pins behind a constant SE,
 so ``shift`` hold repeats ``func`` hold.
 
+The next machine again started with an empty build directory, and the
+tile was built once more from the same files (``make tile-views`` with
+the default four routing threads, then ``make tile-signoff`` at
+4eaf057). It repeated the run above: 5,027 markers after the first pass
+of detailed routing, the final database whose sha256 begins 0419977d6a0508a5,
+SS and FF views byte for byte the committed abstracts below their
+first line, and SIGNOFF PASS with 29 checks and every slack of the
+table above the same.

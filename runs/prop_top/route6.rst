@@ -73,7 +73,43 @@ eight threads::
     [INFO DRT-0199]   Number of violations = 21067.
     [INFO DRT-0267] cpu time = 09:32:33, elapsed time = 00:51:41, memory = 27068.02 (MB), peak = 30061.48 (MB)
 
-The record ends here, with the later passes of detailed routing still
+The build directory was lost with the machine during the second pass.
+
+Second start
+------------
+
+The run started again on another new machine from an empty build
+directory: the tile first (tile routing record, Shift constraints), then
+``make top-route``, ``make top-eco`` and ``make top-eco2`` on twelve
+threads, from the files of commit 55df042. That commit changes only the
+top flow's stage stamps (below); the settings and scripts are those of
+the first start.
+
+A start ahead of the tile's own views, on the committed SS and FF
+abstracts and an abstract LEF written from the tile's global route, was
+stopped in global route once the tile's views had been written. That
+LEF's obstructions on M1 to M6 run from y 1.057 to 59.963 um, the routed
+tile's from 0.139 to 60.575 um. Synthesis then ran again and wrote the
+same netlist, and the floorplan, placement and tree stamps held only the
+netlist and the scripts, so those stages kept their databases with the
+stale tile master. Commit 55df042 puts the tile's LEF and SS and FF views
+into the stamp of every top stage, and the second start began from an
+empty top build directory.
+
+Up to global route the second start repeated the first: 23,436 cells
+after synthesis, 364 padding buffers, a register mean of 515.4 ps at SS,
+tile clock pins at 320.1 to 320.4 ps, 2,501 cells from the tree's
+repair, no overflow at 13.48% of capacity, 199 hold buffers, and after
+the stage's repair setup -96.333 ps at ``scan_pipe_in_tile_q[18]`` and
+hold -8.173 ps at ``scan_pipe_out_tile_q[0]``. The global-route stage
+took 61.5 minutes, 45.5 of them in the repair. Detailed routing on
+twelve threads left the same 21,067 violations after its first pass, in
+47 minutes::
+
+    [INFO DRT-0199]   Number of violations = 21067.
+    [INFO DRT-0267] cpu time = 08:31:41, elapsed time = 00:46:57, memory = 27152.36 (MB), peak = 29614.58 (MB)
+
+The record ends here, with detailed routing of the second start still
 running. Fill, the final stage, the two ECOs, the views and sign-off
 have not run on top-route-6, so it has no timing, drop or routing figure
 of its own yet.

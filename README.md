@@ -21,7 +21,9 @@ register behind a clock gate at either level.
 
 `prop_tile` gives SIGNOFF PASS with the new constraints, in both modes at
 SS, TT and FF (run tile-route-1 rebuilt on a new machine from the tile
-files of commit 4c691bf, full `signoff` at 5166175: 29 checks pass). Its RTL did not change, and its final database
+files of commit 4c691bf, full `signoff` at 5166175: 29 checks pass, and
+again on the next machine, full `signoff` at 4eaf057 with the same
+figures). Its RTL did not change, and its final database
 came out byte for byte as the one its committed abstracts name, as in
 the earlier rebuilds at 924cf0c and 121a5fb. In `shift` it now times
 every one of its 4,694 registers, with setup +4.89 ns at SS and hold
@@ -29,10 +31,13 @@ every one of its 4,694 registers, with setup +4.89 ns at SS and hold
 
 `prop_top` with the mended RTL is in a new layout run, top-route-6, with
 the flow files of top-route-5 and its two ECOs (`make top-eco`, then
-`make top-eco2`). At this commit that run is in detailed routing
-(21,067 violations after the first pass, 18,910 in top-route-5;
-runs/prop_top/route6.rst), so the mended top has no final database and
-no sign-off yet, and the top's `shift` sign-off with the new constraints
+`make top-eco2`). Its first start was lost with its machine in
+detailed routing. At this commit the second start, from an empty build
+directory on the next machine with the stage stamps of commit 55df042,
+has repeated the first start's figures up to global route and is in
+detailed routing (21,067 violations after the first pass, as in the
+first start, 18,910 in top-route-5; runs/prop_top/route6.rst), so
+the mended top has no final database and no sign-off yet, and the top's `shift` sign-off with the new constraints
 has not run on a layout. The top's figures below are
 those of top-route-5, built from the RTL before 4c691bf: its closing ECO
 (commit e9ebbd6) gave SIGNOFF OPEN with only the drop's two `tool:` rows
