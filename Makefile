@@ -119,18 +119,21 @@ $(TILE)/views.done: $(TILE)/eco.done flow/prop_tile/views.tcl
 	touch $@
 
 # COMMITTED ABSTRACTS
-# The SS and FF views are kept in the checkout for the top's integrators, and sign-off compares them with the views
-# just built ([[rebuilt]] in signoff/prop_tile.toml).
+# The tile's abstract LEF and its SS, TT and FF views are kept in the checkout: the top's flow and sign-off read them
+# (flow/prop_top/top.mk), and the tile's sign-off compares them with the views just built ([[rebuilt]] in
+# signoff/prop_tile.toml). Each copy starts with one line that names its source.
 TILE_ABSTRACTS := flow/prop_tile/abstract
 .PHONY: tile-abstracts
 tile-abstracts: $(TILE)/views.done
 	mkdir -p $(TILE_ABSTRACTS)
 	odb_sum=$$(sha256sum $(TILE_ECO)/6_final.odb | cut -c1-16); \
-	for corner in slow fast; do \
-	  { echo "/* Written by make tile-views (flow/prop_tile/views.tcl) from $(TILE_ECO)/6_final.odb" \
-	      "(sha256 $$odb_sum), and copied here by make tile-abstracts. */"; \
+	source="make tile-views (flow/prop_tile/views.tcl) from $(TILE_ECO)/6_final.odb (sha256 $$odb_sum)"; \
+	for corner in slow fast typical; do \
+	  { echo "/* Written by $$source, and copied here by make tile-abstracts. */"; \
 	    cat $(TILE_VIEWS)/prop_tile_$$corner.lib; } > $(TILE_ABSTRACTS)/prop_tile_$$corner.lib || exit 1; \
-	done
+	done; \
+	{ echo "# Written by $$source, and copied here by make tile-abstracts."; \
+	  cat $(TILE_VIEWS)/prop_tile.lef; } > $(TILE_ABSTRACTS)/prop_tile.lef
 	ls -l $(TILE_ABSTRACTS)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-views tile-signoff
@@ -251,7 +254,7 @@ test-flow: check-floorplan check-floorplan-fails tile-slices-placed tile-slices-
 
 test-early: $(TILE)/place.done top-synth
 	signoff run signoff/prop_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/prop_tile.early
-	signoff run signoff/prop_top.toml -D tile_views=$(patsubst %/,%,$(dir $(TOP_TILE_LEF))) --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/prop_top.early
+	signoff run signoff/prop_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/prop_top.early
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each level's signed-off database.
@@ -267,9 +270,8 @@ handoff: $(TILE)/views.done $(TOP)/views.done
 
 # SIGN-OFF
 # 'make -k signoff' rebuilds both levels from a clean checkout to GDS, ECOs included, and runs signoff and the
-# project's own scripts on them. It takes hours, so it runs outside CI. The top's half runs in a make of its own,
-# because top.mk chooses between the tile's views and their stand-ins when it is read: in one make from a clean
-# checkout the top took the stand-ins, which carry no clock-tree path, and its tree stopped in cts_repair.tcl.
+# project's own scripts on them. It takes hours, so it runs outside CI. The top reads the tile's committed abstract,
+# and its final stage joins the tile's GDS, so the tile's half runs first, in a make of its own.
 .PHONY: signoff signoff-tile signoff-top
 signoff:
 	status=0; \

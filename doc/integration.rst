@@ -652,10 +652,11 @@ level's SDC (``flow/prop_top/prop_top.sdc``,
 Accuracy of the tile's timing views
 -----------------------------------
 
-The tile's Liberty views at SS and FF are committed in
-flow/prop_tile/abstract (written by ``make tile-views`` from the tile's
-ECO database of run tile-route-1 and copied by ``make tile-abstracts``),
-and sign-off compares them with the views it rebuilds. We compared the
+The tile's abstract LEF and its Liberty views at SS, TT and FF are
+committed in flow/prop_tile/abstract (written by ``make tile-views`` from
+the tile's ECO database of run tile-route-1 and copied by
+``make tile-abstracts``). The top's flow and sign-off read them, and the
+tile's sign-off compares them with the views it rebuilds. We compared the
 top timed with them against the flat top (``make abstract-accuracy``, the
 top's netlist and sign-off parasitics of run top-route-3, functional
 mode, one sta session for each view and corner) on every data pin of

@@ -2,11 +2,11 @@ include = ["signoff/prop_top.limits.toml", "signoff/prop_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
-# The tile's views; CI points these at the stand-in views that the top flow writes before the tile is routed.
+# The tile's views: its committed abstract, which the top's flow reads too.
 # The closing ECO's output is signed off. The flow times the routed database as stage "base" before the ECO, and the
 # ECO's as stage "eco" before the closing ECO.
 [vars]
-tile_views = "build/flow/prop_tile/views"
+tile_views = "flow/prop_tile/abstract"
 stage = "eco2"
 
 # The tile's power on the workload, from the tile's own sign-off (run tile-route-1). Without it, signoff 1.6d gives

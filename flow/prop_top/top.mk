@@ -12,29 +12,18 @@ TOP_STAMP := $(TOP_ROOT)/flow/common/stamp.sh
 # The tile is a hardened block here: its RTL stays out, and synthesis takes prop_tile from its Liberty.
 TOP_RTL ?= $(wildcard $(addprefix $(TOP_ROOT)/rtl/,prop_top*.v prop_sram_*.v prop_host*.v prop_sync.v prop_clock_gate.v))
 
-# The tile's routed abstract is used once all of its views exist. Until then stand-in views of the tile's size and
-# pin sides serve.
-TOP_TILE_ABSTRACT := $(addprefix $(TOP_ROOT)/build/flow/prop_tile/views/,prop_tile.lef prop_tile_slow.lib \
-	prop_tile_typical.lib prop_tile_fast.lib)
-ifeq ($(wildcard $(TOP_TILE_ABSTRACT)),$(TOP_TILE_ABSTRACT))
-TOP_TILE_LEF ?= $(word 1,$(TOP_TILE_ABSTRACT))
-TOP_TILE_LIB_SLOW ?= $(word 2,$(TOP_TILE_ABSTRACT))
-TOP_TILE_LIB_FAST ?= $(word 4,$(TOP_TILE_ABSTRACT))
-TOP_TILE_LIB_TYPICAL ?= $(word 3,$(TOP_TILE_ABSTRACT))
-else
-TOP_TILE_LEF ?= $(TOP)/tile/prop_tile.lef
-TOP_TILE_LIB_SLOW ?= $(TOP)/tile/prop_tile_slow.lib
-TOP_TILE_LIB_FAST ?= $(TOP)/tile/prop_tile_fast.lib
-TOP_TILE_LIB_TYPICAL ?= $(TOP)/tile/prop_tile_slow.lib
-endif
+# The tile's abstract: its LEF and its Liberty views at SS, TT and FF, written by make tile-views from the tile's
+# final database and committed by make tile-abstracts, so that the top's flow starts without a tile run ahead of it.
+# The tile's sign-off compares them with the views just built ([[rebuilt]] in signoff/prop_tile.toml).
+TOP_TILE_ABSTRACT := $(TOP_ROOT)/flow/prop_tile/abstract
+TOP_TILE_LEF ?= $(TOP_TILE_ABSTRACT)/prop_tile.lef
+TOP_TILE_LIB_SLOW ?= $(TOP_TILE_ABSTRACT)/prop_tile_slow.lib
+TOP_TILE_LIB_FAST ?= $(TOP_TILE_ABSTRACT)/prop_tile_fast.lib
+TOP_TILE_LIB_TYPICAL ?= $(TOP_TILE_ABSTRACT)/prop_tile_typical.lib
 TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 # Floorplan, tree and ECOs read the tile's views too, and a new view can leave the netlist as it was, so every stage's
 # stamp holds their content.
 TOP_INPUTS += $(TOP_TILE_VIEWS)
-
-$(TOP)/tile/prop_tile.lef $(TOP)/tile/prop_tile_slow.lib $(TOP)/tile/prop_tile_fast.lib &: \
-		$(TOP_ROOT)/flow/prop_top/tile_standin.py
-	python3 $< $(TOP)/tile
 
 # DFFHQx4 has no scan twin, and the platform's config overwrites DONT_USE_CELLS, so it is given here.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
@@ -136,7 +125,9 @@ $(TOP)/fill.done: $(TOP)/fill.sha256
 	touch $@
 
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_ROOT)/flow/prop_top/,final_layers.tcl final_corners.tcl)
-$(TOP)/final.sha256: $(TOP)/fill.done FORCE
+# The tile's GDS is written by the tile's ECO stage.
+$(TOP_TILE_GDS): $(TILE)/eco.done ;
+$(TOP)/final.sha256: $(TOP)/fill.done $(TOP_TILE_GDS) FORCE
 	echo "$(TOP_SETTINGS) $(TOP_FILL) $(TOP_GDS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/5_route.odb $(TOP_INPUTS) \
 		$(TOP_FINAL_SCRIPTS) $(TOP_TILE_GDS)
 
