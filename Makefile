@@ -120,20 +120,28 @@ $(TILE)/views.done: $(TILE)/eco.done flow/prop_tile/views.tcl
 
 # COMMITTED ABSTRACTS
 # The tile's abstract LEF and its SS, TT and FF views are kept in the checkout: the top's flow and sign-off read them
-# (flow/prop_top/top.mk), and the tile's sign-off compares them with the views just built ([[rebuilt]] in
-# signoff/prop_tile.toml). Each copy starts with one line that names its source.
+# (flow/prop_top/top.mk). The views stage's files are staged here with a first line that names their source, the
+# tile's sign-off compares the staged files with the committed ones ([[rebuilt]] in signoff/prop_tile.toml), and make
+# tile-abstracts copies them into the checkout.
 TILE_ABSTRACTS := flow/prop_tile/abstract
-.PHONY: tile-abstracts
-tile-abstracts: $(TILE)/views.done
-	mkdir -p $(TILE_ABSTRACTS)
+TILE_STAGED := $(TILE)/abstract
+$(TILE)/abstract.done: $(TILE)/views.done
+	mkdir -p $(TILE_STAGED)
 	odb_sum=$$(sha256sum $(TILE_ECO)/6_final.odb | cut -c1-16); \
 	source="make tile-views (flow/prop_tile/views.tcl) from $(TILE_ECO)/6_final.odb (sha256 $$odb_sum)"; \
 	for corner in slow fast typical; do \
 	  { echo "/* Written by $$source, and copied here by make tile-abstracts. */"; \
-	    cat $(TILE_VIEWS)/prop_tile_$$corner.lib; } > $(TILE_ABSTRACTS)/prop_tile_$$corner.lib || exit 1; \
+	    cat $(TILE_VIEWS)/prop_tile_$$corner.lib; } > $(TILE_STAGED)/prop_tile_$$corner.lib || exit 1; \
 	done; \
 	{ echo "# Written by $$source, and copied here by make tile-abstracts."; \
-	  cat $(TILE_VIEWS)/prop_tile.lef; } > $(TILE_ABSTRACTS)/prop_tile.lef
+	  cat $(TILE_VIEWS)/prop_tile.lef; } > $(TILE_STAGED)/prop_tile.lef
+	touch $@
+
+.PHONY: tile-abstracts
+tile-abstracts: $(TILE)/abstract.done
+	mkdir -p $(TILE_ABSTRACTS)
+	cp $(addprefix $(TILE_STAGED)/,prop_tile.lef prop_tile_slow.lib prop_tile_fast.lib prop_tile_typical.lib) \
+	  $(TILE_ABSTRACTS)/
 	ls -l $(TILE_ABSTRACTS)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-views tile-signoff
@@ -147,8 +155,8 @@ tile-final: $(TILE)/final.done
 tile-eco: $(TILE)/eco.done
 tile-views: $(TILE)/views.done
 
-# Sign-off compares the committed abstracts with the views ([[rebuilt]]), so the views come first.
-tile-signoff: $(TILE)/views.done
+# Sign-off compares the committed abstract with the staged one ([[rebuilt]]), so the views come first.
+tile-signoff: $(TILE)/abstract.done
 	signoff run signoff/prop_tile.toml -j 4 --out build/signoff/prop_tile_full
 
 # TILE REPORTS AND CHECKS

@@ -47,19 +47,20 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# The tile's abstract LEF and its Liberty views at SS, TT and FF are committed for the top (make tile-abstracts).
+# The tile's abstract LEF and its Liberty views at SS, TT and FF are committed for the top (make tile-abstracts), and
+# are compared with the copies that the build stages with their first line.
 [[rebuilt]]
-built = "build/flow/prop_tile/views/prop_tile_slow.lib"
+built = "build/flow/prop_tile/abstract/prop_tile_slow.lib"
 committed = "flow/prop_tile/abstract/prop_tile_slow.lib"
 
 [[rebuilt]]
-built = "build/flow/prop_tile/views/prop_tile_fast.lib"
+built = "build/flow/prop_tile/abstract/prop_tile_fast.lib"
 committed = "flow/prop_tile/abstract/prop_tile_fast.lib"
 
 [[rebuilt]]
-built = "build/flow/prop_tile/views/prop_tile_typical.lib"
+built = "build/flow/prop_tile/abstract/prop_tile_typical.lib"
 committed = "flow/prop_tile/abstract/prop_tile_typical.lib"
 
 [[rebuilt]]
-built = "build/flow/prop_tile/views/prop_tile.lef"
+built = "build/flow/prop_tile/abstract/prop_tile.lef"
 committed = "flow/prop_tile/abstract/prop_tile.lef"
