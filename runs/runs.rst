@@ -417,9 +417,11 @@ ECO.
      - prop_tile, rebuilt from an empty build directory on a new machine
        with the ``shift`` constraints that hold the scan flops' SE pins
        at 1 (RTL unchanged)
-     - 4c691bf (flow), 5166175 (sign-off)
+     - 4c691bf (flow), 5166175 (sign-off); rebuilt again with sign-off
+       at 4eaf057 and at 20c66a9
      - GDS, views, full ``signoff``: SIGNOFF PASS, 29 checks; the final
-       database byte for byte the committed abstracts' source
+       database byte for byte the committed abstracts' source, also in
+       both later rebuilds
      - +10.8 (func); +4,892 (shift, every register timed)
      - 0
      - +7.0 (FF, both modes)
@@ -433,11 +435,14 @@ ECO.
        through one register; reason: the top bench's registers run and
        the reset-race bench's launch splits fail on the earlier RTL), the
        ``shift`` constraints of 4c691bf, flow files as top-route-5
-     - 4c691bf (RTL, constraints), 55df042 (stage stamps, second start)
-     - first start lost with its machine in detailed route (21,067
-       violations after its first pass); second start from an empty
-       build directory: global route as the first (no overflow), detailed
-       route in progress (21,067 violations after its first pass, as in the first start)
+     - 4c691bf (RTL, constraints), 55df042 (stage stamps, second
+       start), 8527899 (committed tile abstract, third start)
+     - first and second starts lost with their machines in detailed
+       route (21,067 violations after the first pass in each); third
+       start from an empty build directory on the committed tile
+       abstract: global route as the first two (no overflow), detailed
+       route in progress (the same 21,067 violations after its first
+       pass)
      - -96.3 (flow, global route, a shift path through SI at the
        functional period)
      - not read

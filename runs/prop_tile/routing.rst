@@ -143,3 +143,23 @@ of detailed routing, the final database whose sha256 begins 0419977d6a0508a5,
 SS and FF views byte for byte the committed abstracts below their
 first line, and SIGNOFF PASS with 29 checks and every slack of the
 table above the same.
+
+A third new machine started empty too. ``make tile-views`` (default four
+routing threads) again gave 5,027 markers after the first pass of
+detailed routing, the ECO's one resized cell and the final database whose
+sha256 begins 0419977d6a0508a5, with SS and FF views byte for byte the
+committed abstracts below their first line. From commit 8527899 the
+abstract LEF and the TT view are committed beside them, and the top's
+flow reads all four from the checkout instead of from the tile's build
+directory. Sign-off's comparison of a LEF is textual, so the first full
+``signoff`` (8527899) failed ``rebuilt`` on the LEF's first line alone
+(``flow/prop_tile/abstract/prop_tile.lef: differs from
+build/flow/prop_tile/views/prop_tile.lef``). Commit 20c66a9 stages the
+four files with their first line in the build directory and compares the
+committed files with those; its full ``signoff`` gave::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        30 of 30 items passed, 558 s
+    SIGNOFF PASS prop_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+with every slack of the table above the same.

@@ -113,3 +113,36 @@ The record ends here, with detailed routing of the second start still
 running. Fill, the final stage, the two ECOs, the views and sign-off
 have not run on top-route-6, so it has no timing, drop or routing figure
 of its own yet.
+
+Third start, on the committed tile abstract
+-------------------------------------------
+
+The next machine started empty as well. From commit 8527899 the top's
+flow reads the tile's abstract LEF and its SS, TT and FF views from the
+checkout (flow/prop_tile/abstract), where they are committed with one
+first line naming their source, the tile's final database whose sha256
+begins 0419977d6a0508a5. The tile was built first once more (tile
+routing record) and gave that database again, so the committed files
+are its views below their first line, and the top then started from an
+empty top build directory (``make top-route`` with twelve threads for
+detailed routing, then the two ECOs). The tile's sign-off and one CI run
+ran beside its global route.
+
+The third start repeated the first two: 23,436 cells after synthesis, a
+register mean of 515.4 ps at SS, tile clock pins at 320.1 to 320.4 ps,
+2,501 cells from the tree's repair, no overflow at 13.48% of capacity,
+199 hold buffers, setup -96.333 ps at ``scan_pipe_in_tile_q[18]`` and
+hold -8.173 ps at ``scan_pipe_out_tile_q[0]`` after the stage's repair.
+Synthesis to the tree took 17 minutes and the global-route stage 74,
+55 of them in the repair (3,308 s). The first pass of detailed routing
+left the same 21,067 violations, in 45 minutes::
+
+    [INFO DRT-0199]   Number of violations = 21067.
+    [INFO DRT-0267] cpu time = 08:16:43, elapsed time = 00:44:43, memory = 27049.05 (MB), peak = 29563.24 (MB)
+
+The record ends here, with the second pass of the third start's detailed
+routing running. With the abstract in the checkout, a start on an empty
+build directory no longer waits about two and a half hours for the
+tile; the tile's GDS is needed from the top's final stage on, and make
+now builds the tile ahead of that stage when it is not built or its
+inputs changed.

@@ -22,23 +22,26 @@ register behind a clock gate at either level.
 `prop_tile` gives SIGNOFF PASS with the new constraints, in both modes at
 SS, TT and FF (run tile-route-1 rebuilt on a new machine from the tile
 files of commit 4c691bf, full `signoff` at 5166175: 29 checks pass, and
-again on the next machine, full `signoff` at 4eaf057 with the same
-figures). Its RTL did not change, and its final database
-came out byte for byte as the one its committed abstracts name, as in
-the earlier rebuilds at 924cf0c and 121a5fb. In `shift` it now times
-every one of its 4,694 registers, with setup +4.89 ns at SS and hold
-+7.0 ps at FF.
+again on each of the next two machines, full `signoff` at 4eaf057 and at
+20c66a9 with the same figures). Its RTL did not change, and its final
+database came out byte for byte as the one its committed abstracts name,
+as in the earlier rebuilds at 924cf0c and 121a5fb. In `shift` it now
+times every one of its 4,694 registers, with setup +4.89 ns at SS and
+hold +7.0 ps at FF. Its abstract LEF and its SS, TT and FF views are
+committed (flow/prop_tile/abstract), the top's flow and sign-off read
+them from there, and the tile's sign-off compares them with the ones it
+rebuilds.
 
 `prop_top` with the mended RTL is in a new layout run, top-route-6, with
 the flow files of top-route-5 and its two ECOs (`make top-eco`, then
-`make top-eco2`). Its first start was lost with its machine in
-detailed routing. At this commit the second start, from an empty build
-directory on the next machine with the stage stamps of commit 55df042,
-has repeated the first start's figures up to global route and is in
-detailed routing (21,067 violations after the first pass, as in the
-first start, 18,910 in top-route-5; runs/prop_top/route6.rst), so
-the mended top has no final database and no sign-off yet, and the top's `shift` sign-off with the new constraints
-has not run on a layout. The top's figures below are
+`make top-eco2`). Its first two starts were lost with their machines in
+detailed routing. At this commit the third start, on the committed tile
+abstract (commit 8527899) from an empty build directory, has repeated
+the first two starts' figures up to global route and through the first
+pass of detailed routing (21,067 violations, 18,910 in top-route-5;
+runs/prop_top/route6.rst), so the mended top has no final database and
+no sign-off yet, and the top's `shift` sign-off with the new
+constraints has not run on a layout. The top's figures below are
 those of top-route-5, built from the RTL before 4c691bf: its closing ECO
 (commit e9ebbd6) gave SIGNOFF OPEN with only the drop's two `tool:` rows
 open (runs/prop_top/closure.rst, Full sign-off of the closing ECO), and
@@ -297,6 +300,11 @@ leaf ECO (`make top-eco4`) stay in the tree but are not on that path and
 not in CI. They ran only on top-route-5, the tile-pin ECO at commit
 fff5d8a and the leaf ECO by hand at 6fc030c, and neither has run on
 top-route-6.
+The top reads the tile's committed abstract (flow/prop_tile/abstract;
+`make tile-abstracts` writes it again), so its stages up to detailed
+routing need no tile run, and its final stage, which joins the tile's
+GDS, builds the tile first when the tile is not built or its inputs
+changed.
 `make handoff` collects the hand-off views of both levels (GDS, abstract
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in build/handoff,
 and `make -k signoff` rebuilds every level from a clean checkout and runs
