@@ -436,18 +436,20 @@ ECO.
        the reset-race bench's launch splits fail on the earlier RTL), the
        ``shift`` constraints of 4c691bf, flow files as top-route-5
      - 4c691bf (RTL, constraints), 55df042 (stage stamps, second
-       start), 8527899 (committed tile abstract, third start)
-     - first and second starts lost with their machines in detailed
-       route (21,067 violations after the first pass in each); third
-       start from an empty build directory on the committed tile
-       abstract: global route as the first two (no overflow), detailed
-       route in progress (the same 21,067 violations after its first
-       pass)
-     - -96.3 (flow, global route, a shift path through SI at the
-       functional period)
+       start), 8527899 (committed tile abstract, third start), 37f3866
+       (fourth and fifth starts)
+     - first four starts lost with their machines in detailed route
+       (21,067 violations after the first pass in each of the first
+       three; the fourth's first route ended for want of memory); fifth
+       start from an empty build directory: global route as before (no
+       overflow), detailed route without violation, final stage, first
+       ECO's round 0 routed and extracted, its round 1 in progress
+     - +1.8 (flow's final report, routed); -26.7 (first ECO, round 0
+       extracted, 1 endpoint under its 20 ps margin)
      - not read
-     - -8.2 (flow, after global route's repair)
+     - -33.1 (flow's final report, routed); -51.6 (first ECO, round 0,
+       220 endpoints under its margin)
      - 0
-     - not routed
+     - 0 after detailed route and after the first ECO's round 0
      - 23,436 cells after synthesis, 2,501 from the tree's repair
      - `top run 6 <prop_top/route6.rst>`_

@@ -163,3 +163,14 @@ committed files with those; its full ``signoff`` gave::
     SIGNOFF PASS prop_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
 
 with every slack of the table above the same.
+
+A fourth and a fifth new machine started empty as well, at commit
+37f3866. On the fifth, ``make tile-eco``, ``make tile-views`` and
+``make tile-abstracts`` (default four routing threads, beside the top's
+synthesis and global route) again gave 5,027 markers after the first
+pass of detailed routing and the final database whose sha256 begins
+0419977d6a0508a5, and the staged abstract equals the committed one. Its
+full ``signoff`` (``make tile-signoff``, 16 minutes beside the top's
+detailed route) gave SIGNOFF PASS with 29 checks, and the ``func`` and
+``shift`` slacks of the table above the same (``shift`` setup
++4,892 ps at SS, hold +7.0 ps at FF).

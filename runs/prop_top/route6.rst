@@ -146,3 +146,62 @@ build directory no longer waits about two and a half hours for the
 tile; the tile's GDS is needed from the top's final stage on, and make
 now builds the tile ahead of that stage when it is not built or its
 inputs changed.
+
+Fourth start, ended for want of memory
+--------------------------------------
+
+The fourth machine started empty as well, from commit 37f3866, and ran
+the tile and the top side by side. Up to global route the top repeated
+the first three starts (23,436 cells after synthesis); its global-route
+stage took 45 minutes, 36 of them in the repair (2,139 s). The tile's
+ECO stage and views and a separate 6.7 GB experiment ran beside the
+top's detailed route, and the kernel ended that route for want of memory
+24 minutes into its first pass, at about 30 GB of its own. Detailed
+routing started again from the global route, alone, and the machine was
+lost before its first pass ended. No figure of its own survives beyond
+these.
+
+Fifth start: routed and into the first ECO
+------------------------------------------
+
+The fifth machine started empty too, from the same commit, with a
+processor as fast as the fourth's: the tile (``make tile-eco``, ``make tile-views``,
+``make tile-abstracts``) and the top (``make top-grt``) started side by
+side. The top's detailed route started in the last passes of the tile's
+ECO route (10 GB), nine minutes before that stage ended, with the tile's
+processes marked to be ended first if memory ran out; nothing else ran
+beside it but the tile's views and sign-off. The
+tile's final database again has the sha256 that the committed abstract
+names (0419977d6a0508a5), and its full sign-off, run beside the top's
+detailed route, passes again (tile routing record).
+
+Up to global route the fifth start repeated the earlier ones: 23,436
+cells after synthesis, 2,501 cells from the tree's repair, 199 hold
+buffers, and the stage's hold repair again stayed on
+``u_mdl_a3.u_ram/addr_in[5]`` at -40.7 ps for many reports. Synthesis to
+the tree took 7.5 minutes, the global-route stage 50, 40 of them in the
+repair (2,406 s).
+
+Detailed routing on twelve threads left the same 21,067 violations
+after its first pass (31 minutes) and none after its last, in 1 h 30 min
+with 32.0 GB at its peak::
+
+    [INFO DRT-0199]   Number of violations = 21067.
+    [INFO DRT-0267] cpu time = 05:06:41, elapsed time = 00:30:39, memory = 26925.68 (MB), peak = 29490.48 (MB)
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 14:05:47, elapsed time = 01:30:25, memory = 27060.91 (MB), peak = 31976.01 (MB)
+
+The final stage's report (flow's extraction, 6_corners.rpt) reads setup
++1.8 ps and hold -33.1 ps at SS, setup +113.4 ps and hold -30.9 ps at FF.
+
+The first ECO (``make top-eco``, twelve threads) read sign-off's
+parasitics of that database and counted, with its margins, 12 setup
+endpoints (worst -22.7 ps), 382 hold endpoints (worst -30.9 ps), 211
+slew pins and one capacitance pin. Its round 0, the clock branches'
+balance (22 padding buffers added, 17 removed, 5 far buffers moved up)
+and three via stacks of the grid, rerouted 66 nets: the detailed route's
+first pass over the whole top left 513 violations in 25 minutes and its
+last none, in 57 minutes with 34.8 GB at its peak, and the round took
+61 minutes. After its extraction the ECO counted 1 setup endpoint
+(-26.7 ps), 220 hold endpoints (-51.6 ps), 213 slew pins and one
+capacitance pin. Round 1, the first repair round, started at once.

@@ -22,8 +22,8 @@ register behind a clock gate at either level.
 `prop_tile` gives SIGNOFF PASS with the new constraints, in both modes at
 SS, TT and FF (run tile-route-1 rebuilt on a new machine from the tile
 files of commit 4c691bf, full `signoff` at 5166175: 29 checks pass, and
-again on each of the next two machines, full `signoff` at 4eaf057 and at
-20c66a9 with the same figures). Its RTL did not change, and its final
+again on each of the next three machines, full `signoff` at 4eaf057, at
+20c66a9 and at 37f3866 with the same figures). Its RTL did not change, and its final
 database came out byte for byte as the one its committed abstracts name,
 as in the earlier rebuilds at 924cf0c and 121a5fb. In `shift` it now
 times every one of its 4,694 registers, with setup +4.89 ns at SS and
@@ -34,14 +34,18 @@ rebuilds.
 
 `prop_top` with the mended RTL is in a new layout run, top-route-6, with
 the flow files of top-route-5 and its two ECOs (`make top-eco`, then
-`make top-eco2`). Its first two starts were lost with their machines in
-detailed routing. At this commit the third start, on the committed tile
-abstract (commit 8527899) from an empty build directory, has repeated
-the first two starts' figures up to global route and through the first
-pass of detailed routing (21,067 violations, 18,910 in top-route-5;
-runs/prop_top/route6.rst), so the mended top has no final database and
-no sign-off yet, and the top's `shift` sign-off with the new
-constraints has not run on a layout. The top's figures below are
+`make top-eco2`). Its first four starts were lost with their machines
+in detailed routing (the fourth after the kernel had ended its first
+detailed route for want of memory). The fifth, from an empty build
+directory at 37f3866, repeated their figures up to global route and routed the top
+without a violation (1 h 30 min on twelve threads); the final stage's
+report reads setup +1.8 ps and hold -33.1 ps at SS, hold -30.9 ps at FF.
+Its first ECO's round 0 (clock balance, via stacks) routed and extracted
+leaves 1 setup endpoint (-26.7 ps), 220 hold endpoints (-51.6 ps) and
+213 slew pins under the ECO's margins, and the record
+(runs/prop_top/route6.rst, Fifth start) ends in its first repair round.
+So the mended top has no signed-off database yet, and the top's `shift`
+sign-off with the new constraints has not run on a layout. The top's figures below are
 those of top-route-5, built from the RTL before 4c691bf: its closing ECO
 (commit e9ebbd6) gave SIGNOFF OPEN with only the drop's two `tool:` rows
 open (runs/prop_top/closure.rst, Full sign-off of the closing ECO), and
@@ -214,8 +218,10 @@ Open (signoff/pending lists each with its figure):
 
 - the mended top's layout, run top-route-6 (`make top-eco2` from a
   clean build directory), and its full `signoff` in both modes with the
-  new `shift` constraints; until it has run, every top figure here is of
-  top-route-5, whose RTL precedes 4c691bf;
+  new `shift` constraints; its fifth start is routed without violation
+  and ends in the first ECO's first repair round, and until the closing
+  ECO and sign-off have run, every top figure here is of top-route-5,
+  whose RTL precedes 4c691bf;
 
 - the top's static drop at a tile's single current node in sign-off
   (1.89% VDD, 2.12% VSS against 1.6%), `tool:` rows; over the top's own
@@ -315,7 +321,11 @@ threads, `make top-eco2 TOP_ROUTE_CORES=12`), so only one runs at a time
 on a 48 GB machine; the whole
 rebuild of both levels to the routed top took about three and a half
 hours on 15 cores, and in the release rebuild the top's first ECO took
-3 h 46 min (with other jobs beside it) and the closing ECO 59 min.
+3 h 46 min (with other jobs beside it) and the closing ECO 59 min. On
+the faster 15-core machine of top-route-6's fifth start the top took
+2 h 48 min from synthesis to the routed database, 18 minutes of it waiting for the tile (global route 50 min,
+detailed route 1 h 30 min at 32.0 GB) and the first ECO's round 0 61 min
+at 34.8 GB, while the tile reached its views in 1 h 25 min beside it.
 
 ## Layout of the repository
 
