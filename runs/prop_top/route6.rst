@@ -205,3 +205,12 @@ last none, in 57 minutes with 34.8 GB at its peak, and the round took
 61 minutes. After its extraction the ECO counted 1 setup endpoint
 (-26.7 ps), 220 hold endpoints (-51.6 ps), 213 slew pins and one
 capacitance pin. Round 1, the first repair round, started at once.
+
+Sign-off's drop check, run alone on the routed database before the ECOs
+(``signoff run signoff/prop_top.toml -D stage=base --only ir``), gives
+what it gave on top-route-5: 1.8939% for VDD at ``u_tile7`` and 2.1157%
+for VSS at ``u_tile0``, at the node in each tile's centre at which it
+draws the tile's whole current. Over the top's own cells and SRAMs its
+voltage files read at most 8.19 mV for VDD (1.17%, ``clk_pad_285``) and
+8.30 mV for VSS (1.19%, ``clkbuf_1_0__f_clk_gated_0``), before the first
+ECO's via stacks.
