@@ -214,3 +214,9 @@ draws the tile's whole current. Over the top's own cells and SRAMs its
 voltage files read at most 8.19 mV for VDD (1.17%, ``clk_pad_285``) and
 8.30 mV for VSS (1.19%, ``clkbuf_1_0__f_clk_gated_0``), before the first
 ECO's via stacks.
+
+The first ECO's round 1 repaired with 787 cells added, resized or moved
+and rerouted 1,523 nets. Its detailed route's first pass left 19,205
+violations, the next passes 3,518, 2,762, 1,722 and 1,442, and after
+about three and a half hours it still held 4 violations, at up to
+35.7 GB; the record ends there, with the round unfinished.
