@@ -3,9 +3,10 @@
 # reroute and extraction, so that the repair rounds after it time the edited tree on its routed wires; ECO_SETUP_MARGIN
 # (ps) and ECO_SLEW_MARGIN (percent) leave room for the reroute, which the repair cannot see. Each round ends in
 # extraction and timing, and another repair round follows while failures remain, up to ECO_ROUNDS (default 1).
-# ECO_GRID_TCL may name edits of the power grid, made in round 0 too. ECO_REPAIR_TCL may name a script of the
-# block's own repairs, sourced in each repair round ahead of the flow's. ECO_SDC names one or more SDC files, read in
-# order. With ECO_SDC_AFTER_PARASITICS = 1 they are read after the parasitics, so that the SDC picks its port reference
+# ECO_GRID_TCL may name edits of the power grid, made in round 0 too. ECO_REPAIR_TCL may name the block's own
+# repairs, sourced in each repair round ahead of the flow's. Each of the three may name several scripts, sourced in
+# order. ECO_DRT_END_ITER (default 64, the router's own) bounds the passes of each round's detailed route. ECO_SDC names
+# one or more SDC files, read in order. With ECO_SDC_AFTER_PARASITICS = 1 they are read after the parasitics, so that the SDC picks its port reference
 # on the extracted clock tree, as sign-off and the top's views do; the parasitics are then read again, since a load
 # that the SDC sets after them is timed wrongly until they are. With ECO_MARKERS = 1 the markers of the last detailed
 # route (ECO_DRC_REPORT before the first round, the round's own report after it) count among the failures, so that
@@ -162,6 +163,7 @@ set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set eco_end_iter [expr {[info exists ::env(ECO_DRT_END_ITER)] ? $::env(ECO_DRT_END_ITER) : 64}]
 
 # repair_timing -hold leaves a few endpoints in every round (RSZ-0064): after the second top ECO, hold missed by 12.8 ps
 # at 10 input registers whose paths kept 214 ps of setup slack. A delay cell ahead of each such data pin mends it,
@@ -242,14 +244,20 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
   global_route -start_incremental
   if {$round == 0} {
     if {$clock_edits} {
-      source $::env(ECO_CLOCK_TCL)
+      foreach eco_script $::env(ECO_CLOCK_TCL) {
+        source $eco_script
+      }
     }
     if {$grid_edits} {
-      source $::env(ECO_GRID_TCL)
+      foreach eco_script $::env(ECO_GRID_TCL) {
+        source $eco_script
+      }
     }
   } else {
-    if {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""} {
-      source $::env(ECO_REPAIR_TCL)
+    if {[info exists ::env(ECO_REPAIR_TCL)]} {
+      foreach eco_script $::env(ECO_REPAIR_TCL) {
+        source $eco_script
+      }
     }
     eco_read_parasitics {*}$::eco_spef
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -315,7 +323,8 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
 
   # DETAILED ROUTING
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $eco_end_iter \
+        -verbose 1} message]} {
       break
     }
     if {$attempt > 3 || ![string match "*DRT-1231*" $message]} {

@@ -1,5 +1,6 @@
 # Via keep-outs beside the upright edges of the blocks, and the wires of the nets that the last detailed route left
-# with markers (part of ECO_REPAIR_TCL of the top's closing ECO, sourced by closing_repair.tcl).
+# with markers: in the first ECO, part of round 0's edits (ECO_GRID_TCL) and of each repair round (ECO_REPAIR_TCL);
+# in the closing ECO, part of each repair round (closing_repair.tcl).
 #
 # The fourth top ECO of top-route-5 ended each detailed route with M2 spacing markers at the upright edges of blocks:
 # 3, 6 and 9 after its rounds 1, 2 and 3, all at u_mdl_b1.u_ram's west edge (x 13.068 um) and u_tile1's east edge

@@ -144,16 +144,21 @@ TOP_ECO_ORFS := $(TOP_FILL_ORFS) $(TOP_GDS) FLOW_VARIANT=eco
 TOP_ROUTED_SIGNOFF := $(TOP)/signoff_routed
 # The repair leaves margins for its own reroute, which it cannot see: in top-route-3 the reroute undid slew and setup
 # fixes made without them.
-# A round of its own first balances the clock branches on the routed wires (clock_balance.tcl) and adds the via stacks
-# that the grid left out (grid_stacks.tcl), and each repair round resizes the cells on the input ports' paths for
-# hold (port_hold.tcl) before the flow's repair.
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=3 ECO_ROUNDS=3 \
-	ECO_CLOCK_TCL=$(TOP_ROOT)/flow/prop_top/clock_balance.tcl ECO_GRID_TCL=$(TOP_ROOT)/flow/prop_top/grid_stacks.tcl \
-	ECO_REPAIR_TCL=$(TOP_ROOT)/flow/prop_top/port_hold.tcl
+# A round of its own first balances the clock branches on the routed wires (clock_balance.tcl), adds the via stacks
+# that the grid left out (grid_stacks.tcl) and bars the vias beside the blocks' upright edges (edge_cuts.tcl), and
+# each repair round resizes the cells on the input ports' paths for hold (port_hold.tcl) before the flow's repair.
+# From the second repair round on, edge_cuts.tcl also takes the wires of the nets that the round before left with
+# markers, and the markers count among the failures. In top-route-6's fifth start, round 1's detailed route still held
+# 4 markers after about three and a half hours of later passes, so each detailed route stops after 40 passes and
+# what it leaves goes to the next round.
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=3 ECO_ROUNDS=3 ECO_MARKERS=1 \
+	ECO_DRT_END_ITER=40 ECO_CLOCK_TCL=$(TOP_ROOT)/flow/prop_top/clock_balance.tcl \
+	ECO_GRID_TCL='$(TOP_ROOT)/flow/prop_top/grid_stacks.tcl $(TOP_ROOT)/flow/prop_top/edge_cuts.tcl' \
+	ECO_REPAIR_TCL='$(TOP_ROOT)/flow/prop_top/port_hold.tcl $(TOP_ROOT)/flow/prop_top/edge_cuts.tcl'
 $(TOP)/eco.sha256: $(TOP)/final.done FORCE
 	echo "$(TOP_SETTINGS) $(TOP_FILL) $(TOP_GDS) $(TOP_ECO_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_RESULTS)/6_final.odb \
 		$(TOP_INPUTS) $(TOP_ROOT)/flow/common/eco.tcl $(TOP_FINAL_SCRIPTS) \
-		$(addprefix $(TOP_ROOT)/flow/prop_top/,clock_balance.tcl grid_stacks.tcl port_hold.tcl clocks.tcl)
+		$(addprefix $(TOP_ROOT)/flow/prop_top/,clock_balance.tcl grid_stacks.tcl port_hold.tcl clocks.tcl edge_cuts.tcl)
 
 $(TOP)/eco.done: $(TOP)/eco.sha256
 	cd $(TOP_ROOT) && signoff run signoff/prop_top.toml -D stage=base -j 4 --only parasitics --out $(TOP_ROUTED_SIGNOFF) | tail -3
@@ -169,13 +174,14 @@ $(TOP)/eco.done: $(TOP)/eco.sha256
 # database is the one that sign-off judges. Its repair rounds run closing_repair.tcl ahead of the flow's repair: the
 # ports' hold chains (port_hold.tcl), V2 keep-outs beside the blocks' upright edges with the reroute of the nets that
 # the ECO's last detailed route left with markers (edge_cuts.tcl), and repeaters half-way along the routes that go
-# round a block (detours.tcl). There are no clock or grid edits.
+# round a block (detours.tcl). There are no clock or grid edits. The markers count among the failures, those that the
+# ECO's last detailed route left included, and each detailed route stops after 40 passes, as in the ECO.
 TOP_ECO2 := $(TOP)/results/asap7/prop_top/eco2
 TOP_ECO2_ORFS := $(TOP_FILL_ORFS) $(TOP_GDS) FLOW_VARIANT=eco2
 TOP_ECO_SIGNOFF := $(TOP)/signoff_eco
 TOP_ECO_DRC := $(TOP)/reports/asap7/prop_top/eco/6_0_eco_drc.rpt
-TOP_ECO2_SETTINGS := ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=3 ECO_ROUNDS=2 \
-	ECO_REPAIR_TCL=$(TOP_ROOT)/flow/prop_top/closing_repair.tcl
+TOP_ECO2_SETTINGS := ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=3 ECO_ROUNDS=2 ECO_MARKERS=1 \
+	ECO_DRT_END_ITER=40 ECO_REPAIR_TCL=$(TOP_ROOT)/flow/prop_top/closing_repair.tcl
 $(TOP)/eco2.sha256: $(TOP)/eco.done FORCE
 	echo "$(TOP_SETTINGS) $(TOP_FILL) $(TOP_GDS) $(TOP_ECO2_SETTINGS)" | $(TOP_STAMP) $@ - $(TOP_ECO)/6_final.odb \
 		$(TOP_ECO_DRC) $(TOP_INPUTS) $(TOP_ROOT)/flow/common/eco.tcl $(TOP_FINAL_SCRIPTS) \
