@@ -418,10 +418,10 @@ ECO.
        with the ``shift`` constraints that hold the scan flops' SE pins
        at 1 (RTL unchanged)
      - 4c691bf (flow), 5166175 (sign-off); rebuilt again with sign-off
-       at 4eaf057 and at 20c66a9
+       at 4eaf057, 20c66a9, 37f3866 and d050021
      - GDS, views, full ``signoff``: SIGNOFF PASS, 29 checks; the final
        database byte for byte the committed abstracts' source, also in
-       both later rebuilds
+       each later rebuild
      - +10.8 (func); +4,892 (shift, every register timed)
      - 0
      - +7.0 (FF, both modes)
@@ -437,19 +437,27 @@ ECO.
        ``shift`` constraints of 4c691bf, flow files as top-route-5
      - 4c691bf (RTL, constraints), 55df042 (stage stamps, second
        start), 8527899 (committed tile abstract, third start), 37f3866
-       (fourth and fifth starts)
+       (fourth and fifth starts), d050021 (ECO routes bounded at 40
+       passes, markers rerouted, sixth start)
      - first four starts lost with their machines in detailed route
        (21,067 violations after the first pass in each of the first
        three; the fourth's first route ended for want of memory); fifth
-       start from an empty build directory: global route as before (no
-       overflow), detailed route without violation, final stage, first
-       ECO's round 0 routed and extracted, its round 1 in progress
-     - +1.8 (flow's final report, routed); -26.7 (first ECO, round 0
-       extracted, 1 endpoint under its 20 ps margin)
+       start from an empty build directory: detailed route without
+       violation, first ECO's round 1 unfinished after hours on 4
+       markers; sixth start from an empty build directory: the same
+       figures to the final stage, sign-off's timing checks alone on
+       the routed database (``shift`` setup met, +676.3 ps at SS), first
+       ECO's rounds 0 and 1 routed and extracted, its round 2 in
+       progress
+     - +1.8 (flow's final report, routed); -14.7 (sign-off's timing
+       alone, routed, SS); -64.0 (first ECO, round 1 extracted, 1
+       endpoint under its 20 ps margin)
      - not read
-     - -33.1 (flow's final report, routed); -51.6 (first ECO, round 0,
-       220 endpoints under its margin)
+     - -33.1 (flow's final report, routed); -30.9 (sign-off's timing
+       alone, routed, FF); -0.4 (first ECO, round 1, 1 endpoint under
+       its margin)
      - 0
-     - 0 after detailed route and after the first ECO's round 0
+     - 0 after detailed route and after the first ECO's round 0; 3
+       after its round 1, whose route stopped at the bound
      - 23,436 cells after synthesis, 2,501 from the tree's repair
      - `top run 6 <prop_top/route6.rst>`_

@@ -174,3 +174,14 @@ full ``signoff`` (``make tile-signoff``, 16 minutes beside the top's
 detailed route) gave SIGNOFF PASS with 29 checks, and the ``func`` and
 ``shift`` slacks of the table above the same (``shift`` setup
 +4,892 ps at SS, hold +7.0 ps at FF).
+
+A sixth new machine started empty at commit d050021, which changes only
+the top's ECO files. ``make tile-eco``, ``make tile-views`` and
+``make tile-abstracts`` (beside the top's synthesis and global route,
+65 minutes in all) again gave 5,027 markers after the first pass of
+detailed routing, the final database whose sha256 begins
+0419977d6a0508a5 and a staged abstract equal to the committed one. Its
+full ``signoff`` (``signoff run signoff/prop_tile.toml -j 3``, beside the
+top's detailed route) gave SIGNOFF PASS with 29 checks and the same
+slacks (``func`` setup +10.8 ps at SS, ``shift`` setup +4,892 ps at SS,
+hold +7.0 ps at FF in both modes).

@@ -220,3 +220,116 @@ and rerouted 1,523 nets. Its detailed route's first pass left 19,205
 violations, the next passes 3,518, 2,762, 1,722 and 1,442, and after
 about three and a half hours it still held 4 violations, at up to
 35.7 GB; the record ends there, with the round unfinished.
+
+Sixth start: the ECO's detailed routes bounded
+----------------------------------------------
+
+The sixth machine (15 cores, AMD EPYC) started with an empty build
+directory, at commit d050021. That commit changes the two ECO stages
+alone, so every stage up to the final one has the inputs of the fifth
+start:
+
+- the first ECO's round 0 also bars the vias beside the blocks' upright
+  edges (``edge_cuts.tcl``, written for the closing ECO after top-route-5's
+  fourth ECO left M2 spacing markers there that the router's later passes
+  did not clear); it added 56 V2 keep-outs beside the 28 blocks;
+- from the second repair round on, each round takes the wires of the
+  nets that the round before left with markers, and the markers count
+  among the failures in both ECOs;
+- each ECO detailed route stops after 40 passes (``ECO_DRT_END_ITER``),
+  and what it leaves goes to the next round or to the closing ECO.
+
+The fifth start's round 1 held 4 markers for hours; its log was lost with
+its machine, so where they lay was not read. The keep-outs take away the
+one cause seen before, and the bound and the next round's reroute deal
+with any other.
+
+Up to the final stage the sixth start gave the fifth's figures: 199 hold
+buffers at global route, 21,067 violations after the detailed route's
+first pass and none after its last, and the same final report (setup
++1.8 ps and hold -33.1 ps at SS, setup +113.4 ps and hold -30.9 ps at
+FF). On this processor synthesis to global route took 47 minutes and the
+detailed route 57 minutes on twelve threads (32.2 GB at its peak). The
+tile, built beside it, again gave its final database with sha256
+0419977d6a0508a5 and the committed abstract unchanged, and its full
+sign-off (``signoff run signoff/prop_tile.toml``, at d050021) gives
+SIGNOFF PASS, 29 checks, with the figures of the tile routing record.
+
+Sign-off on the routed top before the ECOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/prop_top.toml -D stage=base --only timing,ir`` on
+the routed database, run beside the first ECO, is the first top sign-off
+of a layout in ``shift`` with the constraints of 4c691bf. It times 18,122
+endpoints in ``shift`` (18,101 in ``func``) and meets setup in ``shift``
+at every corner (+676.3 ps at SS, +750.5 ps at TT, +790.2 ps at FF, on
+``rst_n`` into its hclk synchronizer). Hold in ``shift`` misses where
+``func`` misses, on the same paths. The ECOs repair these figures; the
+run is no sign-off (SIGNOFF FAIL with --only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - setup, ``func``
+     - -14.7 ps (9 endpoints, ``scan_in[20]``)
+     - +54.4 ps
+     - +98.3 ps
+   * - setup, ``shift``
+     - +676.3 ps
+     - +750.5 ps
+     - +790.2 ps
+   * - hold, both modes
+     - -21.2 ps (236 endpoints)
+     - -14.9 ps (199)
+     - -30.9 ps (286)
+   * - slew pins over 320 ps
+     - 211
+     - 61
+     - 51
+   * - clk port registers' skew (at most 50 ps)
+     - 77.6 ps (54 of 1,121 over)
+     - 50.8 ps (2 over)
+     - met
+   * - clock slew (at most 60 ps)
+     - met
+     - 73.6 ps (6 of 5,094 pins)
+     - met
+
+Its drop check reads what the fifth start's did: 1.8939% for VDD at
+``u_tile7`` and 2.1157% for VSS at ``u_tile0`` (the two ``tool:`` rows).
+
+The first ECO
+~~~~~~~~~~~~~
+
+The first ECO (``make top-eco``, twelve threads) counted what the fifth
+start's did before its rounds: 12 setup endpoints (worst -22.7 ps), 382
+hold endpoints (-30.9 ps), 211 slew pins and one capacitance pin. Its
+round 0 made the same clock and grid edits, added the 56 keep-outs and
+rerouted the same 66 nets (515 violations after the first pass, none
+after the last), in 41 minutes against the fifth start's 61, and left
+the same figures: 1 setup endpoint (-26.7 ps), 220 hold endpoints
+(-51.6 ps), 213 slew pins and one capacitance pin.
+
+Round 1 again resized the cells ahead of 134 input ports for hold and
+added, resized or moved 787 cells, and rerouted 1,523 nets. Its detailed
+route left 19,211 violations after the first pass, 382 after the tenth,
+24 after the sixteenth and 3 from the twenty-fourth to the fortieth,
+where the bound stopped it (1 h 27 min, 35.4 GB at its peak); the round
+took 5,497 s::
+
+    [INFO FLW-0910] eco: round 1, extracted, setup 1, hold 1, slew 18, capacitance 0, markers 3; worst setup -64.0 ps, hold -0.4 ps
+
+Two of the three markers lie at ``u_mdl_a3.u_ram``'s west edge
+(x 13.068 um), where the router put a V2 of ``u_mdl_b3.rdata[144]`` on
+one of the new keep-outs (a cut short against the obstruction, and M2
+spacing to the block); the third is an M2 short between ``net33365`` and
+``net33055`` at (9.19, 431.10) um, nearby. So the keep-outs, which the
+router treats as obstructions to clear rather than as places it may not
+use, did not keep it off that track once the net was rerouted. Round 2
+took the three nets' wires with its repair (10 buffers and 11 resized
+cells for 175 slew pins under the margin, 2 cells sized up for setup,
+2 hold buffers; 43 cells added, resized or moved, 82 nets rerouted).

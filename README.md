@@ -22,8 +22,8 @@ register behind a clock gate at either level.
 `prop_tile` gives SIGNOFF PASS with the new constraints, in both modes at
 SS, TT and FF (run tile-route-1 rebuilt on a new machine from the tile
 files of commit 4c691bf, full `signoff` at 5166175: 29 checks pass, and
-again on each of the next three machines, full `signoff` at 4eaf057, at
-20c66a9 and at 37f3866 with the same figures). Its RTL did not change, and its final
+again on each of the next four machines, full `signoff` at 4eaf057, at
+20c66a9, at 37f3866 and at d050021 with the same figures). Its RTL did not change, and its final
 database came out byte for byte as the one its committed abstracts name,
 as in the earlier rebuilds at 924cf0c and 121a5fb. In `shift` it now
 times every one of its 4,694 registers, with setup +4.89 ns at SS and
@@ -33,19 +33,23 @@ them from there, and the tile's sign-off compares them with the ones it
 rebuilds.
 
 `prop_top` with the mended RTL is in a new layout run, top-route-6, with
-the flow files of top-route-5 and its two ECOs (`make top-eco`, then
-`make top-eco2`). Its first four starts were lost with their machines
-in detailed routing (the fourth after the kernel had ended its first
-detailed route for want of memory). The fifth, from an empty build
-directory at 37f3866, repeated their figures up to global route and routed the top
-without a violation (1 h 30 min on twelve threads); the final stage's
-report reads setup +1.8 ps and hold -33.1 ps at SS, hold -30.9 ps at FF.
-Its first ECO's round 0 (clock balance, via stacks) routed and extracted
-leaves 1 setup endpoint (-26.7 ps), 220 hold endpoints (-51.6 ps) and
-213 slew pins under the ECO's margins, and the record
-(runs/prop_top/route6.rst, Fifth start) ends in its first repair round.
-So the mended top has no signed-off database yet, and the top's `shift`
-sign-off with the new constraints has not run on a layout. The top's figures below are
+the flow files of top-route-5 up to the final stage and its two ECOs
+(`make top-eco`, then `make top-eco2`), whose detailed routes are now
+bounded at 40 passes, with markers counted and rerouted in the next
+round (commit d050021). The mends of 4c691bf have no finished layout:
+the last finished top layout is top-route-5's closing ECO (e9ebbd6), on
+the RTL before them. Top-route-6's sixth start, from an empty build
+directory at d050021, routed the top without a violation (final report:
+setup +1.8 ps and hold -33.1 ps at SS, hold -30.9 ps at FF, as in the
+fifth start). Sign-off's timing checks, run alone on that routed
+database before the ECOs (no sign-off), time the top's `shift` mode on
+a layout with every register for the first time: setup in `shift` is met at SS, TT and FF (+676.3 ps at SS), and
+hold misses in both modes on the same paths (-30.9 ps at FF), which the
+ECOs repair. The first ECO's round 1 left, extracted, 1 setup endpoint
+(-64.0 ps), 1 hold endpoint (-0.4 ps), 18 slew pins and 3 route
+markers under its margins, and the record (runs/prop_top/route6.rst,
+Sixth start) ends in its round 2. So the mended top has no GDS, no
+hand-off views and no full sign-off yet. The top's figures below are
 those of top-route-5, built from the RTL before 4c691bf: its closing ECO
 (commit e9ebbd6) gave SIGNOFF OPEN with only the drop's two `tool:` rows
 open (runs/prop_top/closure.rst, Full sign-off of the closing ECO), and
@@ -218,8 +222,8 @@ Open (signoff/pending lists each with its figure):
 
 - the mended top's layout, run top-route-6 (`make top-eco2` from a
   clean build directory), and its full `signoff` in both modes with the
-  new `shift` constraints; its fifth start is routed without violation
-  and ends in the first ECO's first repair round, and until the closing
+  new `shift` constraints; its sixth start is routed without violation
+  and ends in the first ECO's second repair round, and until the closing
   ECO and sign-off have run, every top figure here is of top-route-5,
   whose RTL precedes 4c691bf;
 
@@ -325,7 +329,12 @@ hours on 15 cores, and in the release rebuild the top's first ECO took
 the faster 15-core machine of top-route-6's fifth start the top took
 2 h 48 min from synthesis to the routed database, 18 minutes of it waiting for the tile (global route 50 min,
 detailed route 1 h 30 min at 32.0 GB) and the first ECO's round 0 61 min
-at 34.8 GB, while the tile reached its views in 1 h 25 min beside it.
+at 34.8 GB, while the tile reached its views in 1 h 25 min beside it. On
+the sixth start's machine (15 cores) synthesis to global route took
+47 minutes, the detailed route 57 minutes (32.2 GB), the final stage
+about 15, and the first ECO's round 0 41 minutes and its round 1, with
+a detailed route stopped at its bound of 40 passes, 92 minutes at
+35.4 GB; the tile reached its views in 65 minutes beside the top.
 
 ## Layout of the repository
 
