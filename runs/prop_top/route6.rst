@@ -333,3 +333,8 @@ use, did not keep it off that track once the net was rerouted. Round 2
 took the three nets' wires with its repair (10 buffers and 11 resized
 cells for 175 slew pins under the margin, 2 cells sized up for setup,
 2 hold buffers; 43 cells added, resized or moved, 82 nets rerouted).
+Round 2's detailed route left 1,915 violations after its first pass
+over the whole top (about 25 minutes), and the record ends in its later
+passes, where the run was stopped. Round 1's database was written ahead
+of its extraction, but the stage keeps no record of its rounds, so
+``make top-eco2`` runs the first ECO again from round 0.
