@@ -239,6 +239,7 @@ tile-scan-fails: $(TILE)/eco.done
 include flow/prop_top/top.mk
 include tests/scan/scan.mk
 include tests/race/race.mk
+include tests/faults/faults.mk
 
 # TESTS
 # CI runs 'make test' on a clean checkout: model, benches, coverage and mutants at both levels, the tile flow through
@@ -283,7 +284,8 @@ handoff: $(TILE)/views.done $(TOP)/views.done
 .PHONY: signoff signoff-tile signoff-top
 signoff:
 	status=0; \
-	$(MAKE) -k signoff-tile tile-slices tile-scan tile-scan-fails tile-slices-moved-fails test-xcheck || status=1; \
+	$(MAKE) -k signoff-tile tile-slices tile-scan tile-scan-fails tile-slices-moved-fails test-xcheck test-faults \
+	  test-faults-fails || status=1; \
 	$(MAKE) -k signoff-top top-image top-scan-shift top-scan-shift-fails checks checks-fails || status=1; \
 	exit $$status
 signoff-tile: tile-signoff

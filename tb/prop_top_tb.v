@@ -1602,12 +1602,22 @@ module prop_top_tb;
 
   // The reset edge steps through the cycles of the transfer that carries
   // NPLANES, GRAD_THR and START to clk (rst_n in clk cycles, then
-  // ahb_hresetn in hclk cycles), and then through the status transfer that
-  // follows the last result beat of a sweep.
+  // ahb_hresetn in hclk cycles), through the status transfer that follows
+  // the last result beat of a sweep, and through the cycles around the
+  // last wavefield beat of a plane.
   localparam RST_STEPS           = 20;
   localparam HRESET_STEPS        = 8;
   localparam STATUS_RST_STEPS    = 8;
   localparam STATUS_HRESET_STEPS = 4;
+  localparam PLANE_RST_STEPS     = 12;
+  localparam PLANE_RST_LEAD      = 6;     // wavefield beats before the last of the plane
+
+  // Wait until beat `beat` of sweep `sweep` has been taken on s_wf. Returns
+  // at the first falling edge after the handshake.
+  task automatic wait_wf_taken(input integer sweep, input integer beat);
+    while (wf_sweep < sweep || (wf_sweep == sweep && wf_beat <= beat))
+      @(negedge clk);
+  endtask
 
   task automatic test_reset_sweep;
     reg [31:0] status;
@@ -1619,6 +1629,10 @@ module prop_top_tb;
     integer    other;
     integer    other_result;
     integer    survived;
+    integer    plane;
+    integer    target;
+    integer    first;
+    integer    expected;
     bit        error;
     begin
       load_case(THR);
@@ -1713,6 +1727,48 @@ module prop_top_tb;
           enable_irq;
         end
       end
+
+      // rst_n falls in the clk cycle that ends k edges after the one that
+      // takes the last wavefield beat of a plane, for k = -4 .. 7, with
+      // plane 0, 1, .. 8, 0, .. of the sweep in turn. The beats before the
+      // fall come at full rate, so the fall meets the write of the plane's
+      // last word and the setting of its full flag at every distance. The
+      // sources go on offering the sweep's beats on the first RESET_GRACE
+      // edges after the fall, which the interface description lets the ports
+      // take for the cancelled sweep, so the plane's last beat can be taken
+      // after the fall. A whole sweep follows each reset, and its inputs are
+      // offered before its START.
+      for (step = 0; step < PLANE_RST_STEPS; step = step + 1) begin
+        plane = step % (case_planes[THR] + 8);
+        threshold = step % 2 ? threshold_b : case_threshold[THR];
+        result = step % 2 ? RESULT_THR_B : RESULT_THR_A;
+        queue_sweep(THR, result, threshold);
+        slot = started - 1;
+        target = 160 * plane + 159 - PLANE_RST_LEAD;
+        wait_wf_taken(slot, target);
+        first = wf_total;
+        wait_clk(step + 1);
+        expected = step + 1;
+        if (expected > wf_beats(slot) - target - 1)
+          expected = wf_beats(slot) - target - 1;
+        if (wf_sweep != slot + (target + 1 + expected == wf_beats(slot)) || wf_total - first != expected)
+          fail($sformatf("testbench: s_wf took %0d beats in the %0d cycles before the reset of plane step %0d, expected %0d: %s",
+                         wf_total - first, step + 1, step, expected, positions(0)));
+        rst_n <= 1'b0;
+        wait_clk(RESET_GRACE);
+        cancel_sweeps;
+        wait_clk(RST_CYCLES - RESET_GRACE);
+        rst_n <= 1'b1;
+        expect_register(REG_ID, ID_VALUE);
+        after_rst_n;
+        arm_sweep(THR, result);
+        expect_quiet(100);
+        start_sweep;
+        finish_sweep(started - 1);
+        expect_idle;
+      end
+      $display("reset_sweep: rst_n fell %0d times around the last wavefield beat of a plane", PLANE_RST_STEPS);
+
       queue_sweep(THR, RESULT_THR_B, threshold_b);
       finish_sweep(started - 1);
       expect_idle;

@@ -154,7 +154,12 @@ Closed:
   asserted through one register), and both testbenches, which
   pass with mutants caught above the bars and cover every line and
   branch; the top bench's `skid` run holds `m_res_tready` low from every
-  phase of a plane (design review D1);
+  phase of a plane (design review D1), and its `reset_sweep` run drops
+  `rst_n` in twelve successive `clk` cycles around the edge that takes
+  a plane's last wavefield beat (from four edges before it to seven
+  after), which catches a write-stage flag
+  that keeps its value through the reset (`make test-faults`, outside
+  CI, applies that one-line fault and expects the run to fail);
 - the reset race between `ahb_hresetn` and the toggles, tested on a
   synchronizer model that resolves a cycle late, with `ahb_hresetn` also
   falling inside the setup window of a launch edge and the launch's flops
@@ -318,7 +323,11 @@ changed.
 `make handoff` collects the hand-off views of both levels (GDS, abstract
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in build/handoff,
 and `make -k signoff` rebuilds every level from a clean checkout and runs
-`signoff` and our own checks; it takes hours. Build output goes to
+`signoff` and our own checks; it takes hours. `make test-faults` builds
+the top bench on each one-line fault of tests/cases/bench_faults.txt and
+on the design as it stands, and expects each fault's named run to fail
+and to pass on the design (`make test-faults-fails` is its bad input);
+its Verilator builds keep it outside CI, and `make -k signoff` runs it. Build output goes to
 `build/`. A top detailed route takes up to 40 GB (31.4 GB in
 top-route-5 on eight threads; 39.3 GB in the closing ECO on twelve
 threads, `make top-eco2 TOP_ROUTE_CORES=12`), so only one runs at a time
