@@ -11,9 +11,42 @@
 # that the SDC sets after them is timed wrongly until they are. With ECO_MARKERS = 1 the markers of the last detailed
 # route (ECO_DRC_REPORT before the first round, the round's own report after it) count among the failures, so that
 # markers alone start a round and keep the rounds going.
+# With ECO_CHECKPOINT_DIR set, each round that ends leaves its database, constraints, extraction and route report
+# there, with a record of the round and of ECO_CHECKPOINT_KEY (the sha256 of the stage's inputs). A run that finds a
+# record with its own key starts from that round's end instead of from ECO_SOURCE, so that a stage that was stopped
+# repeats only the round that it was in. A record with another key is removed.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
+set eco_resume_round -1
+set eco_checkpoint_dir [expr {[info exists ::env(ECO_CHECKPOINT_DIR)] ? $::env(ECO_CHECKPOINT_DIR) : ""}]
+if {$eco_checkpoint_dir ne ""} {
+  if {![info exists ::env(ECO_CHECKPOINT_KEY)] || [string length $::env(ECO_CHECKPOINT_KEY)] < 16} {
+    error "eco: ECO_CHECKPOINT_DIR is set without an ECO_CHECKPOINT_KEY"
+  }
+  set eco_checkpoint_record $eco_checkpoint_dir/round.txt
+  if {[file readable $eco_checkpoint_record]} {
+    set stream [open $eco_checkpoint_record]
+    set record [read $stream]
+    close $stream
+    if {[llength $record] != 4 || [lindex $record 0] ne "key" || [lindex $record 2] ne "round"
+        || ![string is integer -strict [lindex $record 3]]} {
+      error "eco: cannot read the round record $eco_checkpoint_record"
+    }
+    if {[lindex $record 1] eq $::env(ECO_CHECKPOINT_KEY)} {
+      set eco_resume_round [lindex $record 3]
+      utl::info FLW 920 "eco: resuming after round $eco_resume_round from $eco_checkpoint_dir"
+    } else {
+      utl::info FLW 921 "eco: the round record in $eco_checkpoint_dir is of other inputs and is removed"
+      file delete -force $eco_checkpoint_dir
+    }
+  }
+}
+if {$eco_resume_round >= 0} {
+  read_db $eco_checkpoint_dir/6_1_fill.odb
+  file copy -force $eco_checkpoint_dir/6_0_eco_drc.rpt $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+} else {
+  read_db $::env(ECO_SOURCE)/6_final.odb
+}
 set ::clock_tree_built 1
 set sdc_after_parasitics [expr {[info exists ::env(ECO_SDC_AFTER_PARASITICS)] && $::env(ECO_SDC_AFTER_PARASITICS)}]
 if {!$sdc_after_parasitics} {
@@ -36,7 +69,11 @@ proc eco_read_parasitics {slow fast} {
   read_spef -corner slow $slow
   read_spef -corner fast $fast
 }
-eco_read_parasitics $::env(ECO_PARASITICS)/SS.spef $::env(ECO_PARASITICS)/FF.spef
+if {$eco_resume_round >= 0} {
+  eco_read_parasitics $eco_checkpoint_dir/6_0_eco.spef $eco_checkpoint_dir/6_0_eco.spef
+} else {
+  eco_read_parasitics $::env(ECO_PARASITICS)/SS.spef $::env(ECO_PARASITICS)/FF.spef
+}
 if {$sdc_after_parasitics} {
   foreach sdc $::env(ECO_SDC) {
     read_sdc $sdc
@@ -87,13 +124,18 @@ proc eco_summary {when failures} {
     [join [lmap {kind count} $failures { list $kind $count }] {, }] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-set failures [eco_failures $hold_margin \
-  [expr {[info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : ""}]]
-eco_summary before $failures
+if {$eco_resume_round >= 0} {
+  set failures [eco_failures $hold_margin $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+  eco_summary "round $eco_resume_round, extracted, read back" $failures
+} else {
+  set failures [eco_failures $hold_margin \
+    [expr {[info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : ""}]]
+  eco_summary before $failures
+}
 set clock_edits [expr {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""}]
 set grid_edits [expr {[info exists ::env(ECO_GRID_TCL)] && $::env(ECO_GRID_TCL) ne ""}]
 
-if {![eco_count $failures] && !$clock_edits && !$grid_edits} {
+if {$eco_resume_round < 0 && ![eco_count $failures] && !$clock_edits && !$grid_edits} {
   utl::info FLW 911 "eco: nothing to repair, the routed database is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -221,7 +263,15 @@ set extracted $::env(OBJECTS_DIR)/6_0_eco.spef
 
 # REPAIR ROUNDS
 # The rounds run at the top level rather than in a proc, so that ECO_CLOCK_TCL is sourced in global scope as before.
-for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds} {incr round} {
+# A resumed run starts after its recorded round, and runs none when that round was the last or left nothing to repair.
+set eco_first_round [expr {$eco_resume_round >= 0 ? $eco_resume_round + 1 : $clock_edits || $grid_edits ? 0 : 1}]
+if {$eco_resume_round >= 0} {
+  set round $eco_resume_round
+  if {![eco_count $failures]} {
+    set eco_first_round [expr {$rounds + 1}]
+  }
+}
+for {set round $eco_first_round} {$round <= $rounds} {incr round} {
   set start [clock seconds]
 
   # Cells that were there before keep their places: they are LOCKED around legalization, so only new and resized
@@ -366,6 +416,20 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
   eco_summary "round $round, extracted" $failures
   utl::info FLW 914 "eco: round $round took [expr {[clock seconds] - $start}] s"
 
+  # ROUND RECORD
+  # The record is removed first and written last, so that a run stopped while copying finds none.
+  if {$eco_checkpoint_dir ne ""} {
+    file delete -force $eco_checkpoint_record
+    file mkdir $eco_checkpoint_dir
+    file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc $extracted \
+      $::env(REPORTS_DIR)/6_0_eco_drc.rpt $eco_checkpoint_dir
+    set stream [open $eco_checkpoint_record.tmp w]
+    puts $stream [list key $::env(ECO_CHECKPOINT_KEY) round $round]
+    close $stream
+    file rename -force $eco_checkpoint_record.tmp $eco_checkpoint_record
+    utl::info FLW 922 "eco: round $round recorded in $eco_checkpoint_dir"
+  }
+
   if {![eco_count $failures]} break
   # The clock edits of round 0 are judged by the repair rounds after them, not by their own count.
   if {$round >= 1 && [eco_count $failures] >= $previous} {
@@ -375,5 +439,10 @@ for {set round [expr {$clock_edits || $grid_edits ? 0 : 1}]} {$round <= $rounds}
   }
 }
 
+# A resumed run with no round left writes the recorded round's database as the stage's.
+if {$eco_resume_round >= 0 && $eco_first_round > $rounds} {
+  file copy -force $eco_checkpoint_dir/6_1_fill.odb $eco_checkpoint_dir/6_1_fill.sdc $::env(RESULTS_DIR)
+  set round $eco_resume_round
+}
 # The database of the last round was written ahead of its extraction.
 eco_summary "written after round [expr {min($round, $rounds)}], extracted" $failures

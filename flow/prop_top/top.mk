@@ -150,7 +150,8 @@ TOP_ROUTED_SIGNOFF := $(TOP)/signoff_routed
 # From the second repair round on, edge_cuts.tcl also takes the wires of the nets that the round before left with
 # markers, and the markers count among the failures. In top-route-6's fifth start, round 1's detailed route still held
 # 4 markers after about three and a half hours of later passes, so each detailed route stops after 40 passes and
-# what it leaves goes to the next round.
+# what it leaves goes to the next round. Each round that ends is recorded under eco_rounds (ECO_CHECKPOINT_DIR), and
+# a stage that was stopped starts again after its last recorded round, as long as its inputs are the same.
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=3 ECO_ROUNDS=3 ECO_MARKERS=1 \
 	ECO_DRT_END_ITER=40 ECO_CLOCK_TCL=$(TOP_ROOT)/flow/prop_top/clock_balance.tcl \
 	ECO_GRID_TCL='$(TOP_ROOT)/flow/prop_top/grid_stacks.tcl $(TOP_ROOT)/flow/prop_top/edge_cuts.tcl' \
@@ -164,6 +165,7 @@ $(TOP)/eco.done: $(TOP)/eco.sha256
 	cd $(TOP_ROOT) && signoff run signoff/prop_top.toml -D stage=base -j 4 --only parasitics --out $(TOP_ROUTED_SIGNOFF) | tail -3
 	$(TOP_ECO_SETTINGS) ECO_SOURCE=$(TOP_RESULTS) ECO_PARASITICS=$(TOP_ROUTED_SIGNOFF)/parasitics \
 	  ECO_SDC=$(TOP_ROOT)/flow/prop_top/prop_top.sdc \
+	  ECO_CHECKPOINT_DIR=$(TOP)/eco_rounds/eco ECO_CHECKPOINT_KEY=$$(sha256sum < $(TOP)/eco.sha256 | cut -c1-64) \
 	  $(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	head -4 $(TOP)/reports/asap7/prop_top/eco/6_corners.rpt
@@ -191,6 +193,7 @@ $(TOP)/eco2.done: $(TOP)/eco2.sha256
 	cd $(TOP_ROOT) && signoff run signoff/prop_top.toml -D stage=eco -j 4 --only parasitics --out $(TOP_ECO_SIGNOFF) | tail -3
 	$(TOP_ECO2_SETTINGS) ECO_SOURCE=$(TOP_ECO) ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics ECO_DRC_REPORT=$(TOP_ECO_DRC) \
 	  ECO_SDC=$(TOP_ROOT)/flow/prop_top/prop_top.sdc \
+	  ECO_CHECKPOINT_DIR=$(TOP)/eco_rounds/eco2 ECO_CHECKPOINT_KEY=$$(sha256sum < $(TOP)/eco2.sha256 | cut -c1-64) \
 	  $(TOP_ECO2_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ECO2_ORFS) do-6_report do-gds
 	head -4 $(TOP)/reports/asap7/prop_top/eco2/6_corners.rpt
