@@ -244,10 +244,19 @@ include tests/faults/faults.mk
 # TESTS
 # CI runs 'make test' on a clean checkout: model, benches, coverage and mutants at both levels, the tile flow through
 # placement with its floorplan and slice checks, the top's synthesis, and the early sign-off of both levels.
+# The benches share no files with the rest, so they run in a make of their own beside it, with their output kept in
+# build/test-bench.log and shown when they end; the test fails if either half fails.
 SIGNOFF_JOBS ?= 4
 
 .PHONY: test test-model test-bench test-flow test-early test-xcheck
-test: test-model test-bench test-xcheck test-race test-race-fails test-flow test-early
+test:
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory test-bench > build/test-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory test-model test-xcheck test-race test-race-fails test-flow test-early || status=1; \
+	wait $$bench || { echo "make test: the benches failed"; status=1; }; \
+	cat build/test-bench.log; \
+	exit $$status
 
 test-model:
 	python3 -m pytest -q tests

@@ -304,8 +304,10 @@ It runs the model tests, the benches, coverage and mutants of both
 levels, the four-state reset check, the reset-race runs with their
 failing case, the tile flow through placement with
 its floorplan, scan chain and slice checks, the top's synthesis, and the
-early sign-off of both levels. Flow stages rerun only when the content of
-their inputs changes.
+early sign-off of both levels. The benches, coverage and mutants run in
+a make of their own beside the rest, and their output is shown from
+build/test-bench.log when they end. Flow stages rerun only when the
+content of their inputs changes.
 
 Flow targets run by level and stage (`make tile-eco`, `make tile-views`,
 `make top-route`, `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco4`,
