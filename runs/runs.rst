@@ -438,7 +438,8 @@ ECO.
      - 4c691bf (RTL, constraints), 55df042 (stage stamps, second
        start), 8527899 (committed tile abstract, third start), 37f3866
        (fourth and fifth starts), d050021 (ECO routes bounded at 40
-       passes, markers rerouted, sixth start)
+       passes, markers rerouted, sixth start), bd40487 (ECO rounds
+       recorded and resumed, seventh start from 32acf98)
      - first four starts lost with their machines in detailed route
        (21,067 violations after the first pass in each of the first
        three; the fourth's first route ended for want of memory); fifth
@@ -448,7 +449,9 @@ ECO.
        figures to the final stage, sign-off's timing checks alone on
        the routed database (``shift`` setup met, +676.3 ps at SS), first
        ECO's rounds 0 and 1 routed and extracted, its round 2 in
-       progress
+       progress; seventh start from an empty build directory on a
+       slower machine: the same figures to the final stage (detailed
+       route 2 h 28 min), first ECO not started
      - +1.8 (flow's final report, routed); -14.7 (sign-off's timing
        alone, routed, SS); -64.0 (first ECO, round 1 extracted, 1
        endpoint under its 20 ps margin)

@@ -338,3 +338,50 @@ over the whole top (about 25 minutes), and the record ends in its later
 passes, where the run was stopped. Round 1's database was written ahead
 of its extraction, but the stage keeps no record of its rounds, so
 ``make top-eco2`` runs the first ECO again from round 0.
+
+Seventh start: rounds recorded
+------------------------------
+
+The seventh machine (15 cores, Intel Xeon at 2.0 GHz, 47 GB) started
+with an empty build directory at commit 32acf98, whose flow files are
+those of d050021. Commit bd40487 then made the ECO stages record each
+round that ends (database, constraints, extraction and route report, in
+the build directory's ``eco_rounds``, with the sha256 of the stage's
+inputs), so that a stage that is stopped starts again after its last
+recorded round instead of from round 0, as long as its inputs have not
+changed. On ORFS's small example design it read back a recorded round's
+figures exactly (setup 52 endpoints, worst -786.8 ps, hold -11.8 ps),
+removed a record of other inputs and stopped on an unreadable one; its
+repair rounds could not be run there (RSZ-0074 in that design's repair),
+so resuming into a repair round is untried. The change touches the ECO
+stages alone, so the stages before them keep the sixth start's inputs.
+
+This machine is slower than the sixth's. The top's synthesis to global
+route took 87 minutes (71 of them in the global-route stage) against 47,
+and the tile took 179 minutes from synthesis to the end of its ECO
+stage; both gave the sixth start's figures: 23,436 cells after
+synthesis, 199 hold buffers at global route with the stage's hold repair
+again on ``u_mdl_a3.u_ram/addr_in[5]`` (-40.7 ps) for many reports, and
+the tile's final database again with sha256 0419977d6a0508a5, so the
+committed abstract stands unchanged. The tile's sign-off was not run on
+this machine.
+
+The top's detailed route (twelve threads) left 21,067 violations after
+its first pass, as in every start, then 6,010 and 4,582 after the next
+two; the first pass took about 55 minutes and the second about 65.
+The later passes left 355, 70, 49, 26 and 26, and the ninth none: the
+detailed route took 2 h 28 min (the stage 2 h 32 min) at 31.7 GB at its
+peak::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 23:58:34, elapsed time = 02:27:58, memory = 26174.49 (MB), peak = 31686.27 (MB)
+
+The final stage (fill, the flow's final report and the GDS with the
+tile's layout, 15 minutes) gives the report of the fifth and sixth
+starts: setup +1.8 ps and hold -33.1 ps at SS, setup +113.4 ps and hold
+-30.9 ps at FF. A round of the first ECO takes 41 minutes or more on the
+sixth machine, so on this one its round 0 could not end, and be
+recorded, before the run had to stop; the first ECO was not started, and
+the run ends with the routed and finished database before the ECOs, from
+which ``make top-eco`` starts.

@@ -48,8 +48,13 @@ hold misses in both modes on the same paths (-30.9 ps at FF), which the
 ECOs repair. The first ECO's round 1 left, extracted, 1 setup endpoint
 (-64.0 ps), 1 hold endpoint (-0.4 ps), 18 slew pins and 3 route
 markers under its margins, and the record (runs/prop_top/route6.rst,
-Sixth start) ends in its round 2. So the mended top has no GDS, no
-hand-off views and no full sign-off yet. The top's figures below are
+Sixth start) ends in its round 2. The seventh start, from an empty
+build directory at 32acf98 on a slower machine, repeated every figure
+to the final stage and ends there, before the first ECO, whose round 0
+could not end before the run stopped (record, Seventh start). From
+bd40487 the ECO stages record each round that ends and start again
+after it when stopped. So the mended top has no GDS of a finished
+layout, no hand-off views and no full sign-off yet. The top's figures below are
 those of top-route-5, built from the RTL before 4c691bf: its closing ECO
 (commit e9ebbd6) gave SIGNOFF OPEN with only the drop's two `tool:` rows
 open (runs/prop_top/closure.rst, Full sign-off of the closing ECO), and
@@ -228,7 +233,8 @@ Open (signoff/pending lists each with its figure):
 - the mended top's layout, run top-route-6 (`make top-eco2` from a
   clean build directory), and its full `signoff` in both modes with the
   new `shift` constraints; its sixth start is routed without violation
-  and ends in the first ECO's second repair round, and until the closing
+  and ends in the first ECO's second repair round, its seventh start
+  repeats the routed figures and ends before the first ECO, and until the closing
   ECO and sign-off have run, every top figure here is of top-route-5,
   whose RTL precedes 4c691bf;
 
@@ -345,7 +351,11 @@ the sixth start's machine (15 cores) synthesis to global route took
 47 minutes, the detailed route 57 minutes (32.2 GB), the final stage
 about 15, and the first ECO's round 0 41 minutes and its round 1, with
 a detailed route stopped at its bound of 40 passes, 92 minutes at
-35.4 GB; the tile reached its views in 65 minutes beside the top.
+35.4 GB; the tile reached its views in 65 minutes beside the top. On
+the seventh start's slower machine (15 cores, Intel Xeon at 2.0 GHz)
+synthesis to global route took 87 minutes, the detailed route 2 h 28 min
+(31.7 GB) and the final stage 15 minutes, and the tile took 179 minutes
+to the end of its ECO stage.
 
 ## Layout of the repository
 
