@@ -385,3 +385,12 @@ sixth machine, so on this one its round 0 could not end, and be
 recorded, before the run had to stop; the first ECO was not started, and
 the run ends with the routed and finished database before the ECOs, from
 which ``make top-eco`` starts.
+
+Sign-off's timing and drop checks alone on that database
+(``signoff run signoff/prop_top.toml -D stage=base --only timing,ir``,
+twelve jobs, 24 minutes; no sign-off) repeat the sixth start's figures:
+setup -14.7 ps at SS in ``func`` (9 endpoints, ``scan_in[20]``), hold
+-21.2, -14.9 and -30.9 ps at SS, TT and FF in both modes (236, 199 and
+286 endpoints), and the drop at the tiles' single current nodes, 1.8939%
+for VDD at ``u_tile7`` and 2.1157% for VSS at ``u_tile0`` (the two
+``tool:`` rows, tried again).
